@@ -1,0 +1,635 @@
+Bergelmir-DMS design specification
+==================================
+
+Bergelmir-DMS is the residual-interpolation Bayer demosaic engine of one
+camera of the ISP. It takes one 12-bit Bayer sample per cycle on an
+AXI4-Stream input and returns one RGB pixel per cycle at 1.125 GHz (889 ps)
+in ASAP7. Frames arrive as stripes of 8 to 256 pixels width. The block is
+flat, with one level ``bergelmir_dms``, and has two revisions built from one
+source tree. The base revision chooses the green estimate of the direction
+with the lower residual gradient. The final revision replaces that choice
+with a gradient-weighted blend.
+
+This document defines the function bit for bit, the pipeline, the memory
+field map, reset, clocking and the floorplan. The ports, the stream rules and
+the configuration packets are in the Bergelmir-DMS interface document. The
+reference model in ``model/`` implements the Function section exactly, and
+the testbench compares every output beat with it.
+
+Function
+--------
+
+Planes and colours
+~~~~~~~~~~~~~~~~~~
+
+A frame is a plane ``M(x, y)`` of 12-bit samples, ``0 <= x < W`` and
+``0 <= y < H``. The CFA phase register gives the colour of each site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CFA code
+     - row 0
+     - row 1
+   * - 0
+     - R G R G
+     - G B G B
+   * - 1
+     - G R G R
+     - B G B G
+   * - 2
+     - G B G B
+     - R G R G
+   * - 3
+     - B G B G
+     - G R G R
+
+A site is green when ``x[0] ^ y[0] ^ (cfa == 1 || cfa == 2)`` is 1. A line is
+a red line when ``y[0] ^ cfa[1]`` is 0, and a blue line otherwise. A site
+that is not green is red on a red line and blue on a blue line.
+
+Every plane below has the size of the frame. Where a window reaches outside
+the frame, it reads the plane mirrored about its edge pixel,
+``mx(x) = -x`` for ``x < 0`` and ``mx(x) = 2(W-1) - x`` for ``x >= W``, and
+``my`` likewise with ``H``. Mirroring about the edge pixel keeps the Bayer
+phase, since it keeps the parity of the coordinate. Each operation mirrors
+its own input plane, and never a later one.
+
+Operators are on integers. ``>>`` is a shift right of an unsigned value.
+``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
+``clamp(v, lo, hi)`` limits ``v`` to the range.
+
+Tentative estimates
+~~~~~~~~~~~~~~~~~~~
+
+``AH = (M(x-1, y) + M(x+1, y)) >> 1`` and ``AV = (M(x, y-1) + M(x, y+1)) >> 1``
+are the means of the neighbours along each direction. At a green site the
+tentative green is the sample and the tentative colour is the mean. At a red
+or blue site it is the other way round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - ``Gh``
+     - ``Ch``
+     - ``Gv``
+     - ``Cv``
+   * - green
+     - M
+     - AH
+     - M
+     - AV
+   * - red or blue
+     - AH
+     - M
+     - AV
+     - M
+
+``Ch`` is red on a red line and blue on a blue line. ``Cv`` is red in a
+column that holds red sites and blue in a column that holds blue sites.
+
+Green guided filters
+~~~~~~~~~~~~~~~~~~~~
+
+Each direction ``d`` has one guided filter with guide ``I = Cd`` and input
+``p = Gd``. Its window contains only sites whose guide has the colour of the
+centre's guide, so that the guide's variance comes from detail and not from
+the difference between red and blue. The horizontal unit sums rows
+``y-2``, ``y`` and ``y+2`` over columns ``x-2`` to ``x+2``. The vertical unit
+sums columns ``x-2``, ``x`` and ``x+2`` over rows ``y-2`` to ``y+2``. Both
+windows hold ``N = 15`` sites.
+
+The first pass forms the box sums and the coefficients.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - definition
+     - range
+   * - ``SI``, ``Sp``
+     - sum of ``I`` and of ``p``
+     - 0 to 61,425 (16 bits)
+   * - ``SII``, ``SIp``
+     - sum of ``I*I`` and of ``I*p``
+     - 0 to 251,537,415 (28 bits)
+   * - ``cov``
+     - ``15*SIp - SI*Sp``
+     - signed 33 bits
+   * - ``var``
+     - ``15*SII - SI*SI``
+     - 0 to 3,773,061,225 (32 bits)
+   * - ``den``
+     - ``max(var + 225*eps_green, 1)``
+     - 1 to 3,787,806,600 (32 bits)
+   * - ``a``
+     - ``coef(cov, den)``
+     - signed 15 bits, 12 fraction bits
+   * - ``b``
+     - ``div15(Sp - ((a*SI) >>> 12))``
+     - -20,475 to 20,475 (signed 16 bits)
+
+The second pass sums ``a`` and ``b`` over the same window shape,
+``SA`` (signed 19 bits) and ``SB`` (signed 20 bits), and gives the filter
+output ``q = clamp(div15(((SA * I(x, y)) >>> 12) + SB), 0, 4095)``.
+
+Coefficient and division
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``coef(cov, den)`` divides by a reciprocal table of ``E = RECIP_ENTRIES``
+entries, where ``E`` is a power of two from 256 to 1024 (``e = log2 E``).
+
+#. ``k`` is the position of the leading one of ``den``.
+#. The table index is ``i = floor(den * 2^e / 2^k) - E``, the ``e`` bits
+   below the leading one.
+#. The entry is ``R[i] = floor((65536*E + 2*E + 2*i + 1) / (4*E + 4*i + 2))``,
+   which is ``2^15 * E / (2*E + 2*i + 1)`` rounded to the nearest integer and
+   lies between 8,192 and 16,383 (14 bits).
+#. ``a = clamp((cov * R[i]) >>> (k + 2), -16384, 16383)``.
+
+The products reach 49 bits for the green units and 51 bits for the chroma
+units. The clamp limits ``a`` to the range of -4 to 4, so that ``b`` stays
+within 16 bits.
+
+The box divisions are multiplications by a rounded reciprocal:
+``div15(v) = (v * 34953 + 2^18) >>> 19`` and
+``div25(v) = (v * 41943 + 2^19) >>> 20``, with ``v`` signed.
+
+Green residual and direction choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a green site the residual of direction ``d`` is ``Dd = M - qd``, signed
+13 bits. At a red or blue site ``(x, y)`` the two neighbours along ``d`` are
+green sites. ``n-`` and ``n+`` are their residuals, at ``x-1`` and ``x+1``
+for the horizontal unit and at ``y-1`` and ``y+1`` for the vertical one,
+mirrored at the borders. The unit's green estimate and residual gradient are
+
+* ``Gd = clamp(qd + ((n- + n+) >>> 1), 0, 4095)``
+* ``gd = |n+ - n-|``, 0 to 8,190.
+
+The gradient sum of a red or blue site is
+``SDd = gd(x-2, y) + gd(x, y) + gd(x+2, y)``, mirrored horizontally, over
+the three sites of the same colour on its line. The green plane is
+
+* ``G = M`` at a green site,
+* ``G = Gh`` where ``SDh < SDv``, ``G = Gv`` where ``SDv < SDh``,
+* ``G = (Gh + Gv + 1) >> 1`` where they are equal.
+
+Chroma
+~~~~~~
+
+The tentative red and blue planes are bilinear interpolations of ``M``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - ``Rt``
+     - ``Bt``
+   * - red
+     - M
+     - mean of the four diagonal samples, ``>> 2``
+   * - green on a red line
+     - ``(M(x-1, y) + M(x+1, y)) >> 1``
+     - ``(M(x, y-1) + M(x, y+1)) >> 1``
+   * - green on a blue line
+     - ``(M(x, y-1) + M(x, y+1)) >> 1``
+     - ``(M(x-1, y) + M(x+1, y)) >> 1``
+   * - blue
+     - mean of the four diagonal samples, ``>> 2``
+     - M
+
+The chroma filters have the shared guide ``I = G`` and the inputs
+``p = Rt`` and ``p = Bt``. They use the full 5x5 window, ``N = 25``, the
+divisor ``div25``, the term ``625*eps_chroma`` in the denominator and the
+same ``coef``. Their ranges are ``SI``, ``Sp`` 0 to 102,375 (17 bits),
+``SII``, ``SIp`` up to 419,229,025 (29 bits), ``cov`` signed 35 bits,
+``var`` and ``den`` 34 bits, ``SA`` signed 20 bits and ``SB`` signed
+21 bits. The outputs are ``qR`` and ``qB``.
+
+The chroma residual is ``u = M - qR`` at a red site, ``u = M - qB`` at a
+blue site and 0 at a green site. Red is interpolated from the residuals of
+the red sites, with the same neighbours as ``Rt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - red residual ``uR``
+   * - red
+     - ``u(x, y)``
+   * - green on a red line
+     - ``(u(x-1, y) + u(x+1, y)) >>> 1``
+   * - green on a blue line
+     - ``(u(x, y-1) + u(x, y+1)) >>> 1``
+   * - blue
+     - sum of the four diagonal residuals ``>>> 2``
+
+The blue residual ``uB`` follows with red and blue exchanged. The output
+pixel is ``R = clamp(qR + uR, 0, 4095)``, ``G``, and
+``B = clamp(qB + uB, 0, 4095)``. At a red site ``R`` equals ``M``, and at a
+blue site ``B`` equals ``M``.
+
+Final revision
+~~~~~~~~~~~~~~
+
+The final revision forms 5x5 horizontal and vertical gradient sums over the
+raw window, a weight ``w = DV / (DH + DV)`` with a divider of the same kind,
+and the green ``G = Gv + w*(Gh - Gv)``. Its enable and thresholds are the
+blend registers. Its exact arithmetic is defined with its RTL. In the base
+revision the blend registers are read and written but have no effect.
+
+Configuration
+-------------
+
+Configuration packets write shadow registers, and the active set is loaded
+from them when a frame starts. Reads return the shadow value. The packet
+format is in the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - reset
+     - legal values
+   * - 0x00
+     - width
+     - 8:0
+     - 256
+     - 8 to 256, even
+   * - 0x01
+     - height
+     - 14:0
+     - 64
+     - 8 to 32,767
+   * - 0x02
+     - CFA phase
+     - 1:0
+     - 0
+     - 0 to 3
+   * - 0x03
+     - green epsilon ``eps_green``
+     - 15:0
+     - 64
+     - any
+   * - 0x04
+     - chroma epsilon ``eps_chroma``
+     - 15:0
+     - 64
+     - any
+   * - 0x05
+     - blend enable
+     - 0
+     - 0
+     - any
+   * - 0x06
+     - blend low threshold
+     - 15:0
+     - 0x0000
+     - any
+   * - 0x07
+     - blend high threshold
+     - 15:0
+     - 0xFFFF
+     - any
+   * - 0x08
+     - identification, read only
+     - 15:0
+     - 0xD35A
+     - none
+   * - 0x09
+     - frame count, read only
+     - 15:0
+     - 0
+     - none
+   * - 0x0A
+     - error flags, read only
+     - 7:0
+     - 0
+     - none
+
+A write of an illegal value, or to a read-only or unmapped address, leaves
+the register as it was and sets the value error flag. The frame count is the
+number of frames whose last pixel has been sent, modulo 65,536.
+
+Pipeline
+--------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_input``
+     - ``bdms_input``
+     - AXI4-Stream slave, tuser decode, packet parser, input register
+   * - ``u_config``
+     - ``bdms_config``
+     - shadow and active registers, status, error flags, frame count
+   * - ``u_flow``
+     - ``bdms_flow``
+     - advance enable, input position, flush sequencer
+   * - ``u_raw``
+     - ``bdms_raw``
+     - raw line memories and the five-row raw column, chroma prep store
+   * - ``u_tentative``
+     - ``bdms_tentative``
+     - horizontal and vertical tentative estimates
+   * - ``u_gf_h``, ``u_gf_v``
+     - ``bdms_guided_filter``
+     - green guided filter, residual and gradient of one direction
+   * - ``u_green``
+     - ``bdms_green``
+     - gradient sums and direction choice
+   * - ``u_chroma_prep``
+     - ``bdms_chroma_prep``
+     - 3x3 window of the mosaic, tentative red and blue
+   * - ``u_chroma``
+     - ``bdms_chroma``
+     - shared guide terms, ``u_gf_r`` and ``u_gf_b``, residual and add-back
+   * - ``u_output``
+     - ``bdms_output``
+     - pixel and status beat selection, stream master
+
+The two green units are the module ``bdms_guided_filter``. Since the
+colour-matched windows of the two directions differ in shape, the module has
+one parameter, ``VERTICAL``, which the vertical instance sets. Every other
+part of the unit is shared.
+
+Streams and positions
+~~~~~~~~~~~~~~~~~~~~~
+
+All units advance together on one enable. The advance enable is the
+registered output ready ANDed with the registered input valid, or with the
+flush state, so no bubble ever enters the pipeline. A unit's registers, its
+memory accesses and its clock gates all use it. Data therefore moves in
+raster order, one position per advance, through every unit.
+
+Each stream between units carries a position with its data: a valid bit, the
+column (8 bits) and the row (16 bits, two's complement) of the plane that the
+data belongs to. The flow unit gives the raw stream the positions of the
+frame, from (0, 0) onwards, and continues them into rows ``H``, ``H+1`` and
+so on during the flush. Each unit delays the position with its data and
+subtracts its vertical latency from the row. A row that is negative or not
+less than ``H`` lies outside the frame, and the windows that read it take the
+mirrored rows instead. Only the valid bit is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - plane row
+     - data
+   * - raw input
+     - ``y``
+     - ``M``
+   * - raw column
+     - ``y``
+     - ``M`` at rows ``y`` to ``y-4``
+   * - tentative, vertical
+     - ``y-1``
+     - ``Cv``, ``Gv``
+   * - tentative, horizontal
+     - ``y-2``
+     - ``Ch``, ``Gh``
+   * - green unit outputs
+     - ``y-6``
+     - ``Gd``, ``gd``, and ``M`` from the horizontal unit
+   * - green plane
+     - ``y-6``
+     - ``G``, ``M``
+   * - chroma prep
+     - ``y-7``
+     - ``G``, ``Rt``, ``Bt``
+   * - pixel
+     - ``y-12``
+     - ``R``, ``G``, ``B``
+
+The vertical latency is 12 lines. The green units take the vertical stream
+one line earlier than the horizontal one and add one more line for the
+vertical residual, so their outputs meet on the same row. The horizontal
+latency of every unit is a fixed number of advances, given with its module.
+The whole pipeline has ``L`` advances of horizontal latency, so the pixel of
+input position ``P`` (counted in raster order) leaves with the advance that
+takes input position ``P + 12*W + L``.
+
+Flush and frame gap
+~~~~~~~~~~~~~~~~~~~
+
+After the last input pixel of a frame, the flow unit holds ``s_axis_tready``
+low and advances the pipeline on the registered output ready alone, with
+positions that continue the raster. Each window mirrors those rows and
+columns away. The flush ends with the advance that loads the output pixel
+``(W-1, H-1)``. The next frame's settings are loaded into the active set
+only at the next frame start, so no setting changes under a pixel of the
+frame before. Every input pixel gives exactly one output pixel.
+
+With the source always valid and the sink always ready, the frame gap, from
+the last output beat of one frame to the first output beat of the next, is
+``12*W + L + 3`` cycles. The testbench measures it as ``frame_gap_cycles``.
+Within a frame the engine takes and returns one pixel per cycle, line ends
+included.
+
+Memories
+--------
+
+All 20 macros are line memories addressed by column, with one access for
+each advance. Each access asserts ``ce_in`` and ``we_in`` at the column of
+its stream and writes the new word while the macro returns the old word at
+that address, written one line earlier. The engine relies on this
+read-old-while-writing behaviour of the macros. The kit's simulation models
+OR a write into the old word and drive ``rd_out`` to X while ``ce_in`` is
+low, so the project has its own model of each macro (plain write, old word
+read, X while idle), which the sign-off configuration names.
+
+The SRAM wrapper ``bdms_sram`` holds the read word. The macro output is
+valid in the cycle after an access, and a register beside the macro pins
+captures it on the edge after every access, enabled by ``ce_in`` delayed by
+one cycle and not by the advance enable. The wrapper's read data is the
+macro output in the cycle after an access and the captured word otherwise,
+so a stall never loses a word and the read data behaves as a register loaded
+by each access.
+
+A word carries several lines of a stream. The write at column ``x`` cannot
+carry the line that the same access reads, since that is only known after
+the edge. Each chained field is therefore skewed by one position: field
+``k`` of a word (line ``k+1`` of its chain) is written with field ``k-1`` of
+the word read by the previous access, and field 0 with the stream's new
+value. Read at position ``P``, field ``k`` holds the value of position
+``P - (k+1)*W - k``. Registers of ``3-k`` advances realign a chain of four
+lines. A macro can hold fields of streams of different horizontal latency,
+because every stream advances on the same enable, and each field is only
+written and read by its own stream at the column of the stream that
+addresses the macro.
+
+Field map
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - bits
+     - fields
+     - used
+   * - ``u_raw/u_mem_0`` (256x32)
+     - 31:0
+     - raw lines 1 and 2 (2 x 12), spare 8
+     - 24
+   * - ``u_raw/u_mem_1`` (256x32)
+     - 31:0
+     - raw lines 3 and 4 (2 x 12), spare 8
+     - 24
+   * - ``u_raw/u_mem_2`` (256x32)
+     - 31:0
+     - chroma prep ``M`` lines 1 and 2 (2 x 12), spare 8
+     - 24
+   * - ``u_raw/u_mem_3`` (256x32)
+     - 31:0
+     - chroma prep ``G`` line 1 (12), final revision weight line 5 (8),
+       spare 12
+     - 12
+   * - ``u_gf_h/u_mem_0``, ``u_gf_v/u_mem_0``
+     - 63:0
+     - ``I``, ``p`` lines 1 and 2 (2 x 24), vertical: residual line 1 (13),
+       horizontal: weight lines 1 and 2 (2 x 8)
+     - 61, 48
+   * - ``u_gf_h/u_mem_1``, ``u_gf_v/u_mem_1``
+     - 63:0
+     - ``I``, ``p`` lines 3 and 4 (2 x 24), vertical: residual line 2 (13),
+       horizontal: weight lines 3 and 4 (2 x 8)
+     - 61, 48
+   * - ``u_gf_h/u_mem_2``, ``u_gf_v/u_mem_2``
+     - 63:0
+     - ``a``, ``b`` lines 1 and 2 (2 x 31)
+     - 62
+   * - ``u_gf_h/u_mem_3``, ``u_gf_v/u_mem_3``
+     - 63:0
+     - ``a``, ``b`` lines 3 and 4 (2 x 31)
+     - 62
+   * - ``u_chroma/u_mem_0``
+     - 63:0
+     - ``G``, ``Rt``, ``Bt`` line 1 (36), ``G`` line 2 (12)
+     - 48
+   * - ``u_chroma/u_mem_1``
+     - 63:0
+     - ``Rt``, ``Bt`` line 2 (24), ``G``, ``Rt`` line 3 (24)
+     - 48
+   * - ``u_chroma/u_mem_2``
+     - 63:0
+     - ``Bt`` line 3 (12), ``G``, ``Rt``, ``Bt`` line 4 (36)
+     - 48
+   * - ``u_chroma/u_mem_3``, ``u_mem_4``
+     - 63:0
+     - red ``a``, ``b`` lines 1 and 2, then lines 3 and 4 (2 x 31)
+     - 62
+   * - ``u_chroma/u_mem_5``, ``u_mem_6``
+     - 63:0
+     - blue ``a``, ``b`` lines 1 and 2, then lines 3 and 4 (2 x 31)
+     - 62
+   * - ``u_chroma/u_mem_7``
+     - 63:0
+     - residual ``u`` lines 1 and 2 (2 x 13), ``qR``, ``qB``, ``G`` line 1
+       (36)
+     - 62
+
+A field of ``I`` and ``p`` holds ``I`` in its low 12 bits. A field of ``a``
+and ``b`` holds ``a`` in its low 15 bits and ``b`` above it. The vertical
+unit's residual line holds ``Dv`` at a green site and ``qv`` at a red or
+blue site, since the interpolation needs the residual of the neighbouring
+lines and the filter output of the centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - bits per column
+   * - raw lines ``y-1`` to ``y-4``
+     - 48
+   * - chroma prep, two lines of ``M`` and one of ``G``
+     - 36
+   * - green units, four lines of ``I`` and ``p`` each
+     - 2 x 96
+   * - green units, four lines of ``a`` and ``b`` each
+     - 2 x 124
+   * - vertical green residual, two lines
+     - 26
+   * - chroma, four lines of ``G``, ``Rt`` and ``Bt``
+     - 144
+   * - chroma, four lines of ``a`` and ``b`` for red and for blue
+     - 2 x 124
+   * - chroma residual and output, two lines of ``u``, one of ``qR``,
+       ``qB`` and ``G``
+     - 62
+   * - used in the base revision
+     - 1,004
+   * - final revision weight, green units' four lines and one more
+     - 40
+   * - spare
+     - 108
+   * - capacity, 4 x 32 and 16 x 64
+     - 1,152
+
+Unused and reserved bits are written with 0.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. A two-stage synchronizer in the
+wrapper ``bdms_reset_sync`` samples it on ``clk``, so both its assertion and
+its release reach the registered reset on the second rising edge after the
+change, and the control registers follow on the third. Every control register
+resets synchronously to that registered reset,
+``s_axis_tready`` and ``m_axis_tvalid`` among them, so both change only
+from ``clk``. Control registers are the valid bits of the positions, the
+input register's valid bit, the flow state, the packet parser, the output
+state and the configuration and status registers. They are not clock-gated,
+because a synchronous reset needs a clock edge. Datapath registers and the
+memory contents are not reset, and no output depends on a word that has not
+been written in the current frame.
+
+``rst_n`` must be held low for at least 4 rising edges of ``clk``: two for
+the synchronizer, one for the control registers, and one because the
+assertion is asynchronous to the clock. A shorter pulse may be missed. In
+``test_mode`` the synchronizer is bypassed so that the tester controls
+reset, and ``rst_n`` must then be held high during capture cycles, because
+the bypass is timed only at the shift clock.
+
+After reset the engine is idle, the configuration registers hold their reset
+values and the error flags and frame count are 0.
+
+Clocking
+--------
+
+The engine has one clock, ``clk``, at 889 ps in the ``func`` mode and 10 ns
+in the ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1). Capture runs at
+the functional clock and is timed in ``func``. Datapath registers load on the
+advance enable, and synthesis maps each such enable to an integrated clock
+gate (ICG) whose test enable is ``scan_en``. All flip-flops except the reset
+synchronizer's become ``SDFH`` scan flops in sixteen chains of equal length.
+
+The clock tree starts from ``clk`` at the south centre, with a trunk to the
+four unit regions, and the SRAM clock pins join the register tree. At the
+slow corner a stage has about 650 ps of library delay: 889 ps less 25 ps of
+uncertainty, about 120 ps of ``SDFH`` clock-to-output, 30 ps of setup and
+15 ps of derate on the unshared clock path, then divided by 1.05 for OCV.
+Stage cuts are drawn to 650 ps.
+
+Floorplan
+---------
+
+The outline is a 1.4:1 rectangle fixed at RTL freeze from the base netlist
+at 51% utilization (cells, taps and macros over the core). The macros take
+12,640 um2 (16 x 16.72 x 42 um and 4 x 8.36 x 42 um). The data enters and
+leaves on the south edge, so the floorplan is a U: the input stage, raw
+memory and tentative logic in the south-west, the green units above them,
+the chroma units to the east and the output stage in the south-east beside
+its pins. Macros stand in tiers of 42 um, in mirrored pairs so that every
+macro's left-edge pins face a logic channel. Signal routing uses M1 to M7.

@@ -113,16 +113,16 @@ The first pass forms the box sums and the coefficients.
      - 0 to 61,425 (16 bits)
    * - ``SII``, ``SIp``
      - sum of ``I*I`` and of ``I*p``
-     - 0 to 251,537,415 (28 bits)
+     - 0 to 251,535,375 (28 bits)
    * - ``cov``
      - ``15*SIp - SI*Sp``
      - signed 33 bits
    * - ``var``
      - ``15*SII - SI*SI``
-     - 0 to 3,773,061,225 (32 bits)
+     - 0 to 3,773,030,625 (32 bits)
    * - ``den``
      - ``max(var + 225*eps_green, 1)``
-     - 1 to 3,787,806,600 (32 bits)
+     - 1 to 3,787,776,000 (32 bits)
    * - ``a``
      - ``coef(cov, den)``
      - signed 15 bits, 12 fraction bits
@@ -148,7 +148,7 @@ entries, where ``E`` is a power of two from 256 to 1024 (``e = log2 E``).
    lies between 8,192 and 16,383 (14 bits).
 #. ``a = clamp((cov * R[i]) >>> (k + 2), -16384, 16383)``.
 
-The products reach 49 bits for the green units and 51 bits for the chroma
+The products take 47 bits in the green units and 49 bits in the chroma
 units. The clamp limits ``a`` to the range of -4 to 4, so that ``b`` stays
 within 16 bits.
 
@@ -165,7 +165,7 @@ green sites. ``n-`` and ``n+`` are their residuals, at ``x-1`` and ``x+1``
 for the horizontal unit and at ``y-1`` and ``y+1`` for the vertical one,
 mirrored at the borders. The unit's green estimate and residual gradient are
 
-* ``Gd = clamp(qd + ((n- + n+) >>> 1), 0, 4095)``
+* ``Ed = clamp(qd + ((n- + n+) >>> 1), 0, 4095)``
 * ``gd = |n+ - n-|``, 0 to 8,190.
 
 The gradient sum of a red or blue site is
@@ -173,8 +173,8 @@ The gradient sum of a red or blue site is
 the three sites of the same colour on its line. The green plane is
 
 * ``G = M`` at a green site,
-* ``G = Gh`` where ``SDh < SDv``, ``G = Gv`` where ``SDv < SDh``,
-* ``G = (Gh + Gv + 1) >> 1`` where they are equal.
+* ``G = Eh`` where ``SDh < SDv``, ``G = Ev`` where ``SDv < SDh``,
+* ``G = (Eh + Ev + 1) >> 1`` where they are equal.
 
 Chroma
 ~~~~~~
@@ -204,7 +204,7 @@ The chroma filters have the shared guide ``I = G`` and the inputs
 ``p = Rt`` and ``p = Bt``. They use the full 5x5 window, ``N = 25``, the
 divisor ``div25``, the term ``625*eps_chroma`` in the denominator and the
 same ``coef``. Their ranges are ``SI``, ``Sp`` 0 to 102,375 (17 bits),
-``SII``, ``SIp`` up to 419,229,025 (29 bits), ``cov`` signed 35 bits,
+``SII``, ``SIp`` up to 419,225,625 (29 bits), ``cov`` signed 35 bits,
 ``var`` and ``den`` 34 bits, ``SA`` signed 20 bits and ``SB`` signed
 21 bits. The outputs are ``qR`` and ``qB``.
 
@@ -236,7 +236,7 @@ Final revision
 
 The final revision forms 5x5 horizontal and vertical gradient sums over the
 raw window, a weight ``w = DV / (DH + DV)`` with a divider of the same kind,
-and the green ``G = Gv + w*(Gh - Gv)``. Its enable and thresholds are the
+and the green ``G = Ev + w*(Eh - Ev)``. Its enable and thresholds are the
 blend registers. Its exact arithmetic is defined with its RTL. In the base
 revision the blend registers are read and written but have no effect.
 
@@ -401,7 +401,7 @@ mirrored rows instead. Only the valid bit is reset.
      - ``Ch``, ``Gh``
    * - green unit outputs
      - ``y-6``
-     - ``Gd``, ``gd``, and ``M`` from the horizontal unit
+     - ``Ed``, ``gd``, and ``M`` from the horizontal unit
    * - green plane
      - ``y-6``
      - ``G``, ``M``

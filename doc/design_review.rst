@@ -1,0 +1,151 @@
+Bergelmir-DMS design review
+===========================
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and a second review of the plan added the cases
+S1 and S2. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. The status column says
+what that test or run has shown on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - serious
+     - A word that chains two lines must be rewritten by the same access
+       that reads it, whose data is only known after the edge.
+     - Each chained field is skewed by one access and realigned by short
+       registers (Memories).
+     - testbench runs ``sequence`` and ``workload`` at W = 8 and W = 256
+     - not run
+   * - R2
+     - serious
+     - The kit's macro models OR writes into the old word and give X while
+       idle, so a stall after an access loses the word.
+     - Own macro models. The SRAM wrapper captures the read word on the
+       edge after every access, enabled by ``ce_in`` delayed.
+     - testbench runs ``stalls``, on the own models
+     - not run
+   * - R3
+     - serious
+     - An input bubble or a configuration beat inside a line leaves later
+       stages one column out of step.
+     - The advance enable needs the registered input valid or the flush,
+       so no bubble enters the pipeline.
+     - testbench runs ``stalls`` (gaps and packets between pixels)
+     - not run
+   * - R4
+     - serious
+     - A held output beat is presented again on every stall cycle.
+     - ``m_axis_tvalid`` is loaded every cycle. The output has a ready
+       latency of two cycles.
+     - every testbench run checks the latency and that each pixel arrives
+       once
+     - not run
+   * - R5
+     - serious
+     - The next frame's settings load under the last pixels of a frame.
+     - The flush runs until the output has loaded pixel (W-1, H-1), and the
+       active set loads at the next frame start.
+     - testbench run ``sequence``
+     - not run
+   * - R6
+     - serious
+     - A synchronous reset does not reach registers behind clock gates, and
+       the handshake outputs stay high until the first edge.
+     - Control registers are not clock-gated. Both handshake outputs are
+       registers reset by the synchronized reset (see S2).
+     - testbench run ``reset``, four-state simulation after reset
+     - not run
+   * - R7
+     - serious
+     - A running box sum cannot step from the mirrored window at column
+       W-1 to column 0 of the next line.
+     - The horizontal box sums are formed afresh at each column from
+       mirrored taps of the column sums, so there is no running
+       accumulator to seed and no add-subtract-hold loop.
+     - testbench run ``sequence`` at W = 8 with stalls at columns 0 and W-1
+     - not run
+   * - R8
+     - serious
+     - The cell estimate was about 1.6 times too small.
+     - Squarers for the guide terms, shared chroma guide terms, the first
+       synthesis counted per unit.
+     - first synthesis, run record in runs/
+     - not run
+   * - R9
+     - serious
+     - A stage has about 650 ps of library delay at SS, not 800 ps.
+     - Stage cuts are drawn to 650 ps.
+     - placed timing at SS with scan flops, clock gates and OCV
+     - not run
+   * - R10
+     - minor
+     - With a near -8, b reaches 36,855 and wraps in 16 bits.
+     - ``a`` is clamped to -4 to 4 in 15 bits, so ``b`` stays within
+       20,475.
+     - testbench run ``extremes``, and the model asserts the ranges
+     - not run
+   * - R11
+     - minor
+     - The flush holds the input for the fill latency of every frame.
+     - No fix in this revision. The gap is stated in the specification and
+       measured.
+     - testbench run ``workload`` prints ``frame_gap_cycles``
+     - not run
+   * - R12
+     - minor
+     - The memory table missed the green line at the output row, the
+       mosaic lines of chroma prep and the one-line offset between the
+       green directions.
+     - The field map closes the budget with these stores. The horizontal
+       unit takes its stream one line later than the vertical one, so both
+       outputs meet on one row.
+     - testbench runs ``sequence`` and ``images``
+     - not run
+   * - R13
+     - minor
+     - The macros' Liberty energy exceeds the specification's estimates,
+       and an estimate added on top counts twice.
+     - The drop analysis uses the Liberty figures alone.
+     - sign-off power and IR checks
+     - not run
+   * - R14
+     - minor
+     - The reset bypass in test mode is timed only at the shift clock.
+     - ``rst_n`` is held high during capture, an ATPG constraint in the
+       integration notes.
+     - scan shift simulation through every chain
+     - not run
+   * - S1
+     - serious
+     - A 5x5 box of the horizontal green unit holds three rows of one guide
+       colour and two of the other, so the guide's variance comes from the
+       colour difference, ``a`` falls near 0 and the result is linear
+       interpolation of green. The vertical unit does the same across
+       columns.
+     - Each green window holds only the sites of the centre's guide colour:
+       rows ``y-2``, ``y``, ``y+2`` in the horizontal unit and columns
+       ``x-2``, ``x``, ``x+2`` in the vertical one, ``N = 15``, in both
+       passes. Line storage is unchanged.
+     - model test of the colour case, testbench run ``images`` (colour
+       case)
+     - not run
+   * - S2
+     - serious
+     - The asynchronous assertion of reset drops ``s_axis_tready`` and
+       ``m_axis_tvalid`` through untimed logic inside the spine's setup
+       window.
+     - Both the assertion and the release of ``rst_n`` are synchronized,
+       and both outputs are registers reset by that registered reset, so
+       they change only from ``clk``. The minimum reset length counts the
+       synchronizer.
+     - testbench run ``reset`` checks both outputs on clock edges only
+     - not run

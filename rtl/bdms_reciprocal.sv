@@ -1,0 +1,71 @@
+module bdms_reciprocal
+  import bdms_pkg::*;
+#(
+  parameter int DEN_BITS = 32
+) (
+  input  logic                  clk,
+  input  logic                  advance,
+  input  logic [DEN_BITS-1:0]   den,
+  output logic [RECIP_BITS-1:0] recip,
+  output logic [5:0]            shift
+);
+
+  localparam int LEVELS = $clog2(DEN_BITS);
+
+  function automatic logic [RECIP_BITS-1:0] recip_entry(int i);
+    return RECIP_BITS'((65536 * RECIP_ENTRIES + 2 * RECIP_ENTRIES + 2 * i + 1) / (4 * RECIP_ENTRIES + 4 * i + 2));
+  endfunction
+
+  // one column of E bits for each bit of the entry, because synthesis takes a
+  // whole table as a ROM and the flow stops on ROMs above 4096 bits
+  function automatic logic [RECIP_ENTRIES-1:0] recip_column(int position);
+    logic [RECIP_ENTRIES-1:0] column;
+    logic [RECIP_BITS-1:0]    entry;
+    for (int i = 0; i < RECIP_ENTRIES; i++) begin
+      entry = recip_entry(i);
+      column[i] = entry[position];
+    end
+    return column;
+  endfunction
+
+  // leading one and normalising shift
+  logic [DEN_BITS-1:0] normal;
+  logic [LEVELS-1:0]   zeros;
+
+  always_comb begin
+    normal = den;
+    for (int level = LEVELS - 1; level >= 0; level--) begin
+      zeros[level] = (normal >> (DEN_BITS - (1 << level))) == '0;
+      if (zeros[level]) begin
+        normal = normal << (1 << level);
+      end
+    end
+  end
+
+  logic [RECIP_INDEX_BITS-1:0] index;
+  logic [5:0]                  shift_normal;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      index <= normal[DEN_BITS-2 -: RECIP_INDEX_BITS];
+      shift_normal <= 6'(DEN_BITS + 1) - 6'(zeros);
+    end
+  end
+
+  // table look-up
+  logic [RECIP_BITS-1:0] entry;
+
+  for (genvar position = 0; position < RECIP_BITS; position++) begin : g_column
+    localparam logic [RECIP_ENTRIES-1:0] COLUMN = recip_column(position);
+
+    assign entry[position] = COLUMN[index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      recip <= entry;
+      shift <= shift_normal;
+    end
+  end
+
+endmodule

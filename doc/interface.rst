@@ -146,7 +146,7 @@ that count. ``s_axis_tlast`` and ``s_axis_tuser[0]`` are only checked.
      - ``s_axis_tready``
      - beats that are taken
    * - idle
-     - high
+     - high, from the second idle cycle after a flush
      - a pixel beat with ``s_axis_tuser[0]`` starts a frame, a configuration
        beat goes to the packet parser, any other pixel beat is dropped
    * - frame, pixels still to come
@@ -236,8 +236,11 @@ arrive between frames or between the pixels of a frame, and takes no pixel
 slot. The pipeline does not advance for a configuration beat.
 
 A read request returns one status beat. It is sent when the output is idle,
-in the first cycle in which the registered output ready is high and no pixel
-is loaded into the output register. The output is idle between the last
+in the first cycle after the request in which the registered output ready is
+high and no pixel is loaded into the output register. The beat carries the
+register's value and the error flags as they are in the cycle in which the
+beat is loaded. Register bits above a register's width read as 0, and a read
+of an unmapped address returns 0 and raises no flag. The output is idle between the last
 pixel of a frame and the first pixel of the next. A request that arrives
 while the output is sending a frame is answered after the frame's last
 pixel. The status beat carries the error flags, which are then cleared,
@@ -313,9 +316,10 @@ Where requests meet
    * - a packet without ``s_axis_tlast``, cut by a pixel beat
      - the packet ends, data beats already taken stay written, the packet
        flag is raised and the pixel beat is handled as usual
-   * - a header with an unknown opcode, a write header with
-       ``s_axis_tlast``, or a read request with more beats
-     - the packet flag is raised and the rest of the packet is ignored
+   * - a header with an unknown opcode or with bits 11:8 not 0, a write
+       header with ``s_axis_tlast``, or a read request with more beats
+     - the packet flag is raised, the rest of the packet is ignored, and a
+       read request with more beats returns no status beat
    * - a write and a frame start in consecutive beats
      - the write is in the shadow register when the frame starts, so the
        frame uses it

@@ -416,9 +416,16 @@ The vertical latency is 12 lines. The green units take the vertical stream
 one line earlier than the horizontal one and add one more line for the
 vertical residual, so their outputs meet on the same row. The horizontal
 latency of every unit is a fixed number of advances, given with its module.
-The whole pipeline has ``L`` advances of horizontal latency, so the pixel of
-input position ``P`` (counted in raster order) leaves with the advance that
-takes input position ``P + 12*W + L``.
+The whole pipeline has ``L = 92`` advances of horizontal latency, so the
+pixel of input position ``P`` (counted in raster order) is loaded into the
+output register by the advance that takes input position ``P + 12*W + L``.
+
+Positions of the flush continue past row ``H-1``, by at most
+``12 + ceil(L/W)`` rows, and positions of a flush are left in the pipeline
+when the next frame starts. Both are harmless: the windows decide their
+borders by comparing the centre row and column with 0, 1, ``H-2`` and
+``H-1``, and the output unit loads pixels only from position (0, 0) of a
+frame to position ``(W-1, H-1)``.
 
 Flush and frame gap
 ~~~~~~~~~~~~~~~~~~~
@@ -433,7 +440,8 @@ frame before. Every input pixel gives exactly one output pixel.
 
 With the source always valid and the sink always ready, the frame gap, from
 the last output beat of one frame to the first output beat of the next, is
-``12*W + L + 3`` cycles. The testbench measures it as ``frame_gap_cycles``.
+``12*W + L + 3`` cycles, 3,167 cycles at ``W = 256``. The testbench
+measures it as ``frame_gap_cycles``.
 Within a frame the engine takes and returns one pixel per cycle, line ends
 included.
 
@@ -577,7 +585,10 @@ lines and the filter output of the centre line.
    * - capacity, 4 x 32 and 16 x 64
      - 1,152
 
-Unused and reserved bits are written with 0.
+Unused and reserved bits are written with 0. In the base revision raw lines
+3 and 4 are written but not read, since only the final revision's gradient
+sums use the whole five-row raw window. Their macro is kept in the base
+revision so that both revisions have the same macros in the same places.
 
 Reset
 -----

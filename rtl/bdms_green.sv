@@ -20,6 +20,10 @@ module bdms_green
   localparam int STAGES = 4;
   localparam int SUM_BITS = 15;
 
+  function automatic logic [3:0] border(logic [15:0] place, logic [15:0] last);
+    return {place == last, place == last - 16'd1, place == 16'd1, place == 16'd0};
+  endfunction
+
   // both streams carry the same position, so only the horizontal one is followed
   position_t [STAGES:1] position;
 
@@ -47,14 +51,15 @@ module bdms_green
       gradient_1 <= {v_gradient, h_gradient};
       gradient_delay <= {gradient_1, gradient_delay[3:1]};
       estimates <= {estimates[2:1], h_mosaic, v_green, h_green};
-      edges_3 <= {16'(position[2].col) == last_col, 16'(position[2].col) == last_col - 16'd1, position[2].col == 8'd1, position[2].col == 8'd0};
+      edges_3 <= border(16'(position[2].col), last_col);
     end
   end
 
   logic [4:0][25:0] gradient_window;
 
   bdms_gf_mirror #(
-    .WIDTH(26)
+    .WIDTH(26),
+    .USED(5'b10101)
   ) u_gradient_mirror (
     .taps({gradient_1, gradient_delay}),
     .edges(edges_3),

@@ -21,13 +21,15 @@ module bdms_guided_filter
   localparam int ROW_STEP = VERTICAL ? 1 : 2;
   localparam int COLUMNS = VERTICAL ? 3 : 5;
   localparam int COLUMN_STEP = VERTICAL ? 2 : 1;
+  localparam logic [4:0] ROW_TAPS = VERTICAL ? 5'b11111 : 5'b10101;
+  localparam logic [4:0] COLUMN_TAPS = VERTICAL ? 5'b10101 : 5'b11111;
 
   localparam int PAIR_BITS = 2 * SAMPLE_BITS;
   localparam int COEF_BITS = 31;
   localparam int RESIDUAL_BITS = 13;
   localparam int STAGES = 35;
 
-  // column sums of one window column
+  // sum widths of one window column
   localparam int LINEAR_BITS = SAMPLE_BITS + $clog2(ROWS);
   localparam int PRODUCT_BITS = PAIR_BITS + $clog2(ROWS);
   localparam int COLUMN_BITS = 2 * LINEAR_BITS + 2 * PRODUCT_BITS;
@@ -39,13 +41,23 @@ module bdms_guided_filter
     return {place == last, place == last - 16'd1, place == 16'd1, place == 16'd0};
   endfunction
 
+  // symmetric partial products, about half the adders of a multiplier
+  function automatic logic [PAIR_BITS-1:0] square(logic [SAMPLE_BITS-1:0] value);
+    logic [PAIR_BITS-1:0] sum;
+    sum = '0;
+    for (int i = 0; i < SAMPLE_BITS; i++) begin
+      sum = sum + ((PAIR_BITS'(value >> (i + 1)) << (2 * i + 2)) & {PAIR_BITS{value[i]}}) + (PAIR_BITS'(value[i]) << (2 * i));
+    end
+    return sum;
+  endfunction
+
   logic [15:0] last_row;
   logic [15:0] last_col;
 
   assign last_row = 16'(settings.height) - 16'd1;
   assign last_col = 16'(settings.width) - 16'd1;
 
-  // positions of every stage
+  // position of every stage, and a name ending in _n is a register of stage n
   position_t [STAGES:1] position;
 
   bdms_gf_position #(
@@ -105,7 +117,8 @@ module bdms_guided_filter
 
   bdms_gf_align #(
     .WIDTH(PAIR_BITS),
-    .LINES(4)
+    .LINES(4),
+    .USED(ROW_TAPS)
   ) u_sample_align (
     .clk(clk),
     .advance(advance),
@@ -120,7 +133,8 @@ module bdms_guided_filter
   end
 
   bdms_gf_mirror #(
-    .WIDTH(PAIR_BITS)
+    .WIDTH(PAIR_BITS),
+    .USED(ROW_TAPS)
   ) u_sample_mirror (
     .taps(sample_rows),
     .edges(sample_edges_4),
@@ -148,7 +162,7 @@ module bdms_guided_filter
       if (advance) begin
         guide_6[row] <= guide_5;
         input_6[row] <= input_5;
-        square_6[row] <= guide_5 * guide_5;
+        square_6[row] <= square(guide_5);
         cross_6[row] <= guide_5 * input_5;
       end
     end
@@ -193,7 +207,8 @@ module bdms_guided_filter
   end
 
   bdms_gf_mirror #(
-    .WIDTH(COLUMN_BITS)
+    .WIDTH(COLUMN_BITS),
+    .USED(COLUMN_TAPS)
   ) u_column_mirror (
     .taps({column_7, column_delay}),
     .edges(column_edges_9),
@@ -370,7 +385,8 @@ module bdms_guided_filter
 
   bdms_gf_align #(
     .WIDTH(COEF_BITS),
-    .LINES(4)
+    .LINES(4),
+    .USED(ROW_TAPS)
   ) u_coef_align (
     .clk(clk),
     .advance(advance),
@@ -385,7 +401,8 @@ module bdms_guided_filter
   end
 
   bdms_gf_mirror #(
-    .WIDTH(COEF_BITS)
+    .WIDTH(COEF_BITS),
+    .USED(ROW_TAPS)
   ) u_coef_mirror (
     .taps(coef_rows),
     .edges(coef_edges_23),
@@ -436,7 +453,8 @@ module bdms_guided_filter
   end
 
   bdms_gf_mirror #(
-    .WIDTH(COLUMN_AB_BITS)
+    .WIDTH(COLUMN_AB_BITS),
+    .USED(COLUMN_TAPS)
   ) u_column_ab_mirror (
     .taps({column_ab_25, column_ab_delay}),
     .edges(column_ab_edges_27),
@@ -557,7 +575,8 @@ module bdms_guided_filter
     logic [RESIDUAL_BITS-1:0]      residual_34;
     logic [35:32][SAMPLE_BITS-1:0] mosaic_delay;
 
-    // two registers match the vertical residual store
+    // two registers match the vertical residual store, and the left
+    // neighbour is the centre of the advance before
     always_ff @(posedge clk) begin
       if (advance) begin
         residual_33 <= residual_32;
@@ -572,7 +591,8 @@ module bdms_guided_filter
   end
 
   bdms_gf_mirror #(
-    .WIDTH(RESIDUAL_BITS)
+    .WIDTH(RESIDUAL_BITS),
+    .USED(5'b01110)
   ) u_neighbour_mirror (
     .taps(neighbour_taps),
     .edges(neighbour_edges_34),

@@ -7,6 +7,7 @@ module bdms_tb;
   localparam int REGISTERS = 11;
   localparam int STATUS_WAIT = 8;
   localparam int PRINT_LIMIT = 12;
+  localparam int LATENCY = 92;
 
   localparam logic [3:0] OP_WRITE = 4'h1;
   localparam logic [3:0] OP_READ = 4'h2;
@@ -19,19 +20,19 @@ module bdms_tb;
   localparam int FLAG_VALUE = 1 << 5;
   localparam int FLAG_OVERRUN = 1 << 6;
 
-  localparam int ADDR_WIDTH = 8'h00;
-  localparam int ADDR_HEIGHT = 8'h01;
-  localparam int ADDR_CFA = 8'h02;
-  localparam int ADDR_EPS_GREEN = 8'h03;
-  localparam int ADDR_EPS_CHROMA = 8'h04;
-  localparam int ADDR_BLEND_ENABLE = 8'h05;
-  localparam int ADDR_BLEND_LOW = 8'h06;
-  localparam int ADDR_BLEND_HIGH = 8'h07;
-  localparam int ADDR_IDENT = 8'h08;
-  localparam int ADDR_FRAME_COUNT = 8'h09;
-  localparam int ADDR_FLAGS = 8'h0A;
+  localparam int ADDR_WIDTH = 'h00;
+  localparam int ADDR_HEIGHT = 'h01;
+  localparam int ADDR_CFA = 'h02;
+  localparam int ADDR_EPS_GREEN = 'h03;
+  localparam int ADDR_EPS_CHROMA = 'h04;
+  localparam int ADDR_BLEND_ENABLE = 'h05;
+  localparam int ADDR_BLEND_LOW = 'h06;
+  localparam int ADDR_BLEND_HIGH = 'h07;
+  localparam int ADDR_IDENT = 'h08;
+  localparam int ADDR_FRAME_COUNT = 'h09;
+  localparam int ADDR_FLAGS = 'h0A;
 
-  localparam int RESET_VALUE [REGISTERS] = '{256, 64, 0, 64, 64, 0, 16'h0000, 16'hFFFF, 16'hD35A, 0, 0};
+  localparam int RESET_VALUE [REGISTERS] = '{256, 64, 0, 64, 64, 0, 'h0000, 'hFFFF, 'hD35A, 0, 0};
 
   // clock
   real period_ns = 0.889;
@@ -81,7 +82,7 @@ module bdms_tb;
   int seed = 1;
   int errors = 0;
   longint cycle = 0;
-  longint watchdog_cycles = 300000;
+  longint watchdog_cycles = 60000;
 
   // random streams of the test, the source and the sink
   int unsigned random_state [3];
@@ -135,7 +136,6 @@ module bdms_tb;
   int source_wait = 0;
   int source_gap_percent = 0;
   int source_gap_max = 1;
-  longint source_accepted = 0;
 
   // sink
   int sink_drop_percent = 0;
@@ -167,7 +167,7 @@ module bdms_tb;
   } status_t;
 
   frame_t expected_frames [$];
-  int input_frames [$];
+  frame_t input_frames [$];
   status_t status_expected [$];
   logic [47:0] status_log [$];
 
@@ -180,7 +180,6 @@ module bdms_tb;
   longint frame_last_cycle [$];
   int frame_pixels [$];
   int frames_begun = 0;
-  int frames_done = 0;
   int frames_since_reset = 0;
   bit after_frame_pending = 1'b0;
   bit out_frame_completed = 1'b0;
@@ -191,9 +190,11 @@ module bdms_tb;
   bit in_full = 1'b0;
   int in_remaining = 0;
   int in_pixels = 0;
+  frame_t in_frame;
+  int in_position = 0;
+  bit pixel_due = 1'b0;
 
   bit checks_on = 1'b0;
-  bit x_checks_on = 1'b0;
   bit rst_seen_high = 1'b0;
   int low_edges = 0;
   int high_edges = 0;
@@ -237,7 +238,6 @@ module bdms_tb;
       source_wait = 0;
     end else if (s_axis_tvalid && source_ready_seen) begin
       void'(source_queue.pop_front());
-      source_accepted++;
       s_axis_tvalid = 1'b0;
       source_armed = 1'b0;
     end
@@ -255,6 +255,10 @@ module bdms_tb;
         s_axis_tdata = source_queue[0].data;
         s_axis_tuser = source_queue[0].user;
         s_axis_tlast = source_queue[0].last;
+
+        // bits 15:12 of a pixel beat must be ignored
+        if (source_junk && !source_queue[0].user[1])
+          s_axis_tdata[15:12] = 4'(random_draw(1));
       end
     end
     if (!s_axis_tvalid && source_junk) begin
@@ -310,6 +314,8 @@ module bdms_tb;
     in_state = IN_IDLE;
     in_full = 1'b0;
     in_pixels = 0;
+    in_position = 0;
+    pixel_due = 1'b0;
     frames_since_reset = 0;
     after_frame_pending = 1'b0;
   endtask
@@ -351,7 +357,6 @@ module bdms_tb;
       frame_first_cycle.push_back(out_first_cycle);
       frame_last_cycle.push_back(cycle);
       frame_pixels.push_back(out_index);
-      frames_done++;
       frames_since_reset++;
       after_frame_pending = 1'b1;
       after_frame_cycle = cycle;
@@ -403,12 +408,12 @@ module bdms_tb;
     bit transfer;
     bit pixel;
     bit taken;
+    bit advance;
 
     cycle++;
     out_frame_completed = 1'b0;
     if (cycle > watchdog_cycles) begin
-      fail("watchdog expired");
-      $display("BENCH FAIL watchdog after %0d cycles", cycle);
+      $display("BENCH FAIL watchdog expired after %0d cycles", cycle);
       $finish;
     end
 
@@ -441,10 +446,9 @@ module bdms_tb;
         fail("first beat after reset not presented");
       expect_release_transfer = 1'b0;
       checks_on = 1'b1;
-      x_checks_on = 1'b1;
     end
 
-    if (x_checks_on && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata, scan_out}))
+    if (checks_on && $isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tdata, scan_out}))
       fail("output is X or Z");
 
     if (checks_on && !window) begin
@@ -463,6 +467,12 @@ module bdms_tb;
         if (status_expected.size() > 0 && status_expected[0].after_frame && !(m_axis_tvalid && m_axis_tuser[1]))
           fail("status beat not sent in the first free cycle after the last pixel");
       end
+
+      // a pixel follows the advance that takes input position P + 12*W + LATENCY
+      if (pixel_due && !(m_axis_tvalid && !m_axis_tuser[1]))
+        fail("pixel not sent in the cycle after the advance that loads it");
+      if (!pixel_due && m_axis_tvalid && !m_axis_tuser[1])
+        fail("pixel sent with no advance that loads it");
 
       if (m_axis_tvalid) begin
         if (m_axis_tuser[1])
@@ -487,16 +497,23 @@ module bdms_tb;
       endcase
       transfer = s_axis_tvalid && s_axis_tready;
       pixel = transfer && !s_axis_tuser[1];
+      advance = (in_state == IN_FRAME && taken) || (in_state == IN_FLUSH && ready_d1);
+      pixel_due = advance && in_position >= 12 * in_frame.width + LATENCY &&
+                  in_position < (12 + in_frame.height) * in_frame.width + LATENCY;
+      if (advance)
+        in_position++;
       case (in_state)
         IN_IDLE:
           if (pixel && s_axis_tuser[0]) begin
             if (input_frames.size() == 0) begin
               fail("frame start not expected");
-              in_remaining = 1;
+              in_frame.width = 1;
+              in_frame.height = 1;
             end else
-              in_remaining = input_frames.pop_front();
+              in_frame = input_frames.pop_front();
+            in_remaining = in_frame.width * in_frame.height - 1;
             in_pixels = 1;
-            in_remaining--;
+            in_position = 0;
             in_full = 1'b1;
             in_state = (in_remaining == 0) ? IN_FLUSH : IN_FRAME;
           end
@@ -517,6 +534,8 @@ module bdms_tb;
         fail("last pixel of a frame sent before its input ended");
     end
 
+    if (!checks_on || window)
+      pixel_due = 1'b0;
     hold_ok = checks_on && !window;
     held = {m_axis_tdata, m_axis_tuser, m_axis_tlast};
     ready_d2 = ready_d1;
@@ -623,14 +642,14 @@ module bdms_tb;
     source_queue.push_back(beat);
   endtask
 
-  task automatic push_write(int address, int values[$], logic [1:0] user = 2'b10, bit cut = 1'b0);
+  task automatic push_write(int address, int values[$], logic [1:0] user = 2'b10);
     push_beat({OP_WRITE, 4'h0, 8'(address)}, user, 1'b0);
     foreach (values[i])
-      push_beat(16'(values[i]), user, i == values.size() - 1 && !cut);
+      push_beat(16'(values[i]), user, i == values.size() - 1);
   endtask
 
-  task automatic expect_status(int address, int value, int value_mask = 16'hFFFF, int flags = 0,
-                               int flags_mask = 8'hFF, bit optional = 1'b0, bit after_frame = 1'b0,
+  task automatic expect_status(int address, int value, int value_mask = 'hFFFF, int flags = 0,
+                               int flags_mask = 'hFF, bit optional = 1'b0, bit after_frame = 1'b0,
                                int begun_limit = -1);
     status_t entry;
     entry.address = address;
@@ -648,7 +667,7 @@ module bdms_tb;
   task automatic push_read(int address, int value, bit after_frame = 1'b0, int begun_limit = -1,
                            logic [1:0] user = 2'b10);
     push_beat({OP_READ, 4'h0, 8'(address)}, user, 1'b1);
-    expect_status(address, value, 16'hFFFF, pending_flags, 8'hFF, 1'b0, after_frame, begun_limit);
+    expect_status(address, value, 'hFFFF, pending_flags, 'hFF, 1'b0, after_frame, begun_limit);
     pending_flags = 0;
   endtask
 
@@ -731,7 +750,7 @@ module bdms_tb;
     entry.expect_base = expect_offset[f];
     entry.column_stall = column_stall;
     expected_frames.push_back(entry);
-    input_frames.push_back(frame_width[f] * frame_height[f]);
+    input_frames.push_back(entry);
   endtask
 
   function automatic logic [15:0] sample(int f, int index);
@@ -771,6 +790,7 @@ module bdms_tb;
   task automatic test_workload();
     int rate;
     int lowest_rate;
+    int gap;
 
     load_case("workload");
     push_settings(0);
@@ -791,9 +811,12 @@ module bdms_tb;
         fail($sformatf("frame %0d returned %0d pixels per 1000 cycles", i, rate));
     end
     $display("FIGURE pixels_per_kcycle %0d", lowest_rate);
-    if (frame_pixels.size() > 1)
-      $display("FIGURE frame_gap_cycles %0d", frame_first_cycle[1] - frame_last_cycle[0]);
-    else
+    if (frame_pixels.size() > 1) begin
+      gap = int'(frame_first_cycle[1] - frame_last_cycle[0]);
+      $display("FIGURE frame_gap_cycles %0d", gap);
+      if (gap != 12 * frame_width[1] + LATENCY + 3)
+        fail($sformatf("frame gap of %0d cycles, expected %0d", gap, 12 * frame_width[1] + LATENCY + 3));
+    end else
       fail("workload has a single frame, no frame gap");
   endtask
 
@@ -828,7 +851,7 @@ module bdms_tb;
       address = random_range(0, ADDR_WIDTH, ADDR_IDENT);
       push_read(address, shadow[address]);
       push_pixels(f, points[1], points[2]);
-      push_write(ADDR_BLEND_LOW, '{16'h0000, 16'hFFFF});
+      push_write(ADDR_BLEND_LOW, '{'h0000, 'hFFFF});
       push_pixels(f, points[2], pixels);
     end
     wait_all_done(frame_budget(0, frames - 1));
@@ -854,7 +877,7 @@ module bdms_tb;
       for (int i = 0; i < pixels; i++) begin
         gap = 0;
         if (narrow && (i % width == 0 || i % width == width - 1))
-          gap = random_range(0, 0, 2);
+          gap = random_range(0, 1, 2);
 
         // next geometry while this frame is still in its last line
         if (f + 1 < frames && i == pixels - width / 2) begin
@@ -917,11 +940,11 @@ module bdms_tb;
     read_check(address, shadow[address]);
   endtask
 
-  // configuration, status and error rules of the interface
+  // configuration, status and error rules, and status beats under stalls for R4
   task automatic test_config();
-    int bad_widths [] = '{0, 6, 7, 9, 258, 512, 16'h8100};
-    int bad_heights [] = '{0, 7, 16'h8000, 16'h8008, 16'hFFFF};
-    int closed [] = '{ADDR_IDENT, ADDR_FRAME_COUNT, ADDR_FLAGS, 8'h0B, 8'h80, 8'hFF};
+    int bad_widths [] = '{0, 6, 7, 9, 258, 512, 'h8100};
+    int bad_heights [] = '{0, 7, 'h8000, 'h8008, 'hFFFF};
+    int closed [] = '{ADDR_IDENT, ADDR_FRAME_COUNT, ADDR_FLAGS, 'h0B, 'h80, 'hFF};
     int index;
     int width;
     int pixels;
@@ -937,25 +960,25 @@ module bdms_tb;
     read_all_registers();
 
     // legal values read back
-    push_write(ADDR_WIDTH, '{256, 32767, 3, 16'hFFFF, 0, 1, 16'h1234, 16'h5678});
+    push_write(ADDR_WIDTH, '{256, 32767, 3, 'hFFFF, 0, 1, 'h1234, 'h5678});
     shadow[ADDR_WIDTH] = 256;
     shadow[ADDR_HEIGHT] = 32767;
     shadow[ADDR_CFA] = 3;
-    shadow[ADDR_EPS_GREEN] = 16'hFFFF;
+    shadow[ADDR_EPS_GREEN] = 'hFFFF;
     shadow[ADDR_EPS_CHROMA] = 0;
     shadow[ADDR_BLEND_ENABLE] = 1;
-    shadow[ADDR_BLEND_LOW] = 16'h1234;
-    shadow[ADDR_BLEND_HIGH] = 16'h5678;
+    shadow[ADDR_BLEND_LOW] = 'h1234;
+    shadow[ADDR_BLEND_HIGH] = 'h5678;
     read_all_registers();
     write_check(ADDR_WIDTH, 8, 1'b1);
     write_check(ADDR_HEIGHT, 8, 1'b1);
-    push_write(ADDR_BLEND_ENABLE, '{0, 16'h0000, 16'hFFFF});
+    push_write(ADDR_BLEND_ENABLE, '{0, 'h0000, 'hFFFF});
     shadow[ADDR_BLEND_ENABLE] = 0;
     shadow[ADDR_BLEND_LOW] = 0;
-    shadow[ADDR_BLEND_HIGH] = 16'hFFFF;
+    shadow[ADDR_BLEND_HIGH] = 'hFFFF;
     read_check(ADDR_BLEND_ENABLE, 0);
     read_check(ADDR_BLEND_LOW, 0);
-    read_check(ADDR_BLEND_HIGH, 16'hFFFF);
+    read_check(ADDR_BLEND_HIGH, 'hFFFF);
 
     // illegal values are kept out
     foreach (bad_widths[i])
@@ -964,7 +987,7 @@ module bdms_tb;
       write_check(ADDR_HEIGHT, bad_heights[i], 1'b0);
     write_check(ADDR_CFA, 2, 1'b1);
     write_check(ADDR_CFA, 4, 1'b0);
-    write_check(ADDR_CFA, 16'h0101, 1'b0);
+    write_check(ADDR_CFA, 'h0101, 1'b0);
     read_check(ADDR_FLAGS, 0);
 
     // an illegal beat inside a packet leaves its neighbours written
@@ -979,19 +1002,19 @@ module bdms_tb;
 
     // read-only and unmapped addresses
     foreach (closed[i]) begin
-      push_write(closed[i], '{16'h1234});
+      push_write(closed[i], '{'h1234});
       pending_flags |= FLAG_VALUE;
       settle();
-      read_check(ADDR_IDENT, 16'hD35A);
+      read_check(ADDR_IDENT, 'hD35A);
     end
-    push_write(ADDR_BLEND_HIGH, '{16'hABCD, 16'h0001});
-    shadow[ADDR_BLEND_HIGH] = 16'hABCD;
+    push_write(ADDR_BLEND_HIGH, '{'hABCD, 'h0001});
+    shadow[ADDR_BLEND_HIGH] = 'hABCD;
     pending_flags |= FLAG_VALUE;
     settle();
-    read_check(ADDR_BLEND_HIGH, 16'hABCD);
+    read_check(ADDR_BLEND_HIGH, 'hABCD);
     read_check(ADDR_FRAME_COUNT, 0);
     read_check(ADDR_FLAGS, 0);
-    write_check(ADDR_BLEND_HIGH, 16'hFFFF, 1'b1);
+    write_check(ADDR_BLEND_HIGH, 'hFFFF, 1'b1);
 
     // unknown opcodes and a write header with tlast
     push_beat({4'h3, 4'h0, 8'(ADDR_CFA)}, 2'b10, 1'b0);
@@ -1019,11 +1042,11 @@ module bdms_tb;
     seen_before = status_log.size();
     push_beat({OP_READ, 4'h0, 8'(ADDR_IDENT)}, 2'b10, 1'b0);
     push_beat(16'h0000, 2'b10, 1'b1);
-    expect_status(ADDR_IDENT, 16'hD35A, 16'hFFFF, 0, 8'hFF & ~FLAG_PACKET, 1'b1);
+    expect_status(ADDR_IDENT, 'hD35A, 'hFFFF, 0, 'hFF & ~FLAG_PACKET, 1'b1);
     wait_source();
     tick(STATUS_WAIT);
     push_beat({OP_READ, 4'h0, 8'(ADDR_FLAGS)}, 2'b10, 1'b1);
-    expect_status(ADDR_FLAGS, 0, 16'hFFFF & ~FLAG_PACKET, 0, 8'hFF & ~FLAG_PACKET);
+    expect_status(ADDR_FLAGS, 0, 'hFFFF & ~FLAG_PACKET, 0, 'hFF & ~FLAG_PACKET);
     wait_status();
     packet_seen = 1'b0;
     for (int i = seen_before; i < status_log.size(); i++)
@@ -1118,12 +1141,12 @@ module bdms_tb;
       if (index == 6 * width + 4) begin
         push_beat({OP_WRITE, 4'h0, 8'(ADDR_BLEND_LOW)}, 2'b10, 1'b0);
         push_beat(16'h0042, 2'b10, 1'b0);
-        shadow[ADDR_BLEND_LOW] = 16'h0042;
+        shadow[ADDR_BLEND_LOW] = 'h0042;
         pending_flags |= FLAG_PACKET;
       end
       if (index == 6 * width + 6) begin
         settle();
-        read_check(ADDR_BLEND_LOW, 16'h0042);
+        read_check(ADDR_BLEND_LOW, 'h0042);
       end
       if (index == 7 * width + 2) begin
         push_write(ADDR_WIDTH, '{5});
@@ -1203,21 +1226,26 @@ module bdms_tb;
     wait_source();
     tick(random_range(0, 2, 6));
     apply_reset({OP_READ, 4'h0, 8'(ADDR_IDENT)}, 2'b10, 1'b1);
-    expect_status(ADDR_IDENT, 16'hD35A);
+    expect_status(ADDR_IDENT, 'hD35A);
     sink_hold_low = 1'b0;
     wait_status(STATUS_WAIT + 40);
     tick(30);
 
     // reset at a random cycle of frame 0
     pixels = frame_width[0] * frame_height[0];
+    next = (frames > 1) ? 1 : 0;
     push_settings(0);
     push_frame(0);
+    push_settings(next);
+    push_pixel(next, 0);
     if (seed % 2 == 1)
       trigger = random_range(0, 1, pixels - 1);
     else
       trigger = pixels + random_range(0, 1, pixels - 2);
-    $display("reset after %0d %s pixels", trigger < pixels ? trigger : trigger - pixels,
-             trigger < pixels ? "input" : "output");
+    if (trigger < pixels)
+      $display("reset after %0d input pixels", trigger);
+    else
+      $display("reset after %0d output pixels", trigger - pixels);
     waited = 0;
     while (trigger < pixels ? (in_state == IN_IDLE || in_pixels < trigger) : (!out_have_frame || out_index < trigger - pixels)) begin
       tick();
@@ -1231,7 +1259,6 @@ module bdms_tb;
 
     // reset values, then a full frame
     read_all_registers();
-    next = (frames > 1) ? 1 : 0;
     push_settings(next);
     push_frame(next);
     wait_all_done(frame_budget(next, next));

@@ -1,7 +1,7 @@
 package bdms_pkg;
 
   // sizing parameter of the three reciprocal tables
-  localparam int RECIP_ENTRIES = 512;
+  localparam int RECIP_ENTRIES = 256;
   localparam int RECIP_INDEX_BITS = $clog2(RECIP_ENTRIES);
   localparam int RECIP_BITS = 14;
 

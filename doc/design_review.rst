@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who saw only the
 requirements and the plan, and a second review of the plan added the cases
 S1 and S2. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The status column says
-what that test or run has shown on the design as it stands.
+what that test or run has shown on the design as it stands, from the
+testbench runs of ``signoff run --only lock,design,bench`` and the run
+records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ what that test or run has shown on the design as it stands.
      - Each chained field is skewed by one access and realigned by short
        registers (Memories).
      - testbench runs ``sequence`` and ``workload`` at W = 8 and W = 256
-     - not run
+     - passes
    * - R2
      - serious
      - The kit's macro models OR writes into the old word and give X while
@@ -32,7 +34,7 @@ what that test or run has shown on the design as it stands.
      - Own macro models. The SRAM wrapper captures the read word on the
        edge after every access, enabled by ``ce_in`` delayed.
      - testbench runs ``stalls``, on the own models
-     - not run
+     - passes
    * - R3
      - serious
      - An input bubble or a configuration beat inside a line leaves later
@@ -40,7 +42,7 @@ what that test or run has shown on the design as it stands.
      - The advance enable needs the registered input valid or the flush,
        so no bubble enters the pipeline.
      - testbench runs ``stalls`` (gaps and packets between pixels)
-     - not run
+     - passes
    * - R4
      - serious
      - A held output beat is presented again on every stall cycle.
@@ -48,22 +50,23 @@ what that test or run has shown on the design as it stands.
        latency of two cycles.
      - every testbench run checks the latency and that each pixel arrives
        once
-     - not run
+     - passes
    * - R5
      - serious
      - The next frame's settings load under the last pixels of a frame.
      - The flush runs until the output has loaded pixel (W-1, H-1), and the
        active set loads at the next frame start.
      - testbench run ``sequence``
-     - not run
+     - passes
    * - R6
      - serious
      - A synchronous reset does not reach registers behind clock gates, and
        the handshake outputs stay high until the first edge.
      - Control registers are not clock-gated. Both handshake outputs are
        registers reset by the synchronized reset (see S2).
-     - testbench run ``reset``, four-state simulation after reset
-     - not run
+     - testbench run ``reset`` (minimum length, mid-frame, first cycle
+       after reset, test-mode bypass), four-state simulation after reset
+     - passes; the four-state run is not built yet
    * - R7
      - serious
      - A running box sum cannot step from the mirrored window at column
@@ -72,34 +75,34 @@ what that test or run has shown on the design as it stands.
        mirrored taps of the column sums, so there is no running
        accumulator to seed and no add-subtract-hold loop.
      - testbench run ``sequence`` at W = 8 with stalls at columns 0 and W-1
-     - not run
+     - passes
    * - R8
      - serious
      - The cell estimate was about 1.6 times too small.
      - Squarers for the guide terms, shared chroma guide terms, the first
        synthesis counted per unit.
      - first synthesis, run record in runs/
-     - not run
+     - 143,689 cells at RECIP_ENTRIES = 256, planned size corrected (Size)
    * - R9
      - serious
      - A stage has about 650 ps of library delay at SS, not 800 ps.
      - Stage cuts are drawn to 650 ps.
      - placed timing at SS with scan flops, clock gates and OCV
-     - not run
+     - open: placed WNS -67 ps, TNS -10 ns (run 1)
    * - R10
      - minor
      - With a near -8, b reaches 36,855 and wraps in 16 bits.
      - ``a`` is clamped to -4 to 4 in 15 bits, so ``b`` stays within
        20,475.
      - testbench run ``extremes``, and the model asserts the ranges
-     - not run
+     - passes
    * - R11
      - minor
      - The flush holds the input for the fill latency of every frame.
      - No fix in this revision. The gap is stated in the specification and
        measured.
      - testbench run ``workload`` prints ``frame_gap_cycles``
-     - not run
+     - 3,167 cycles at W = 256, as specified
    * - R12
      - minor
      - The memory table missed the green line at the output row, the
@@ -109,7 +112,7 @@ what that test or run has shown on the design as it stands.
        unit takes its stream one line later than the vertical one, so both
        outputs meet on one row.
      - testbench runs ``sequence`` and ``images``
-     - not run
+     - passes
    * - R13
      - minor
      - The macros' Liberty energy exceeds the specification's estimates,
@@ -123,7 +126,7 @@ what that test or run has shown on the design as it stands.
      - ``rst_n`` is held high during capture, an ATPG constraint in the
        integration notes.
      - scan shift simulation through every chain
-     - not run
+     - not run; the test-mode reset of run reset passes
    * - S1
      - serious
      - A 5x5 box of the horizontal green unit holds three rows of one guide
@@ -137,7 +140,7 @@ what that test or run has shown on the design as it stands.
        passes. Line storage is unchanged.
      - model test of the colour case, testbench run ``images`` (colour
        case)
-     - not run
+     - passes; model test gives mean a 0.80 against 0.002 for a mixing window
    * - S2
      - serious
      - The asynchronous assertion of reset drops ``s_axis_tready`` and
@@ -147,5 +150,6 @@ what that test or run has shown on the design as it stands.
        and both outputs are registers reset by that registered reset, so
        they change only from ``clk``. The minimum reset length counts the
        synchronizer.
-     - testbench run ``reset`` checks both outputs on clock edges only
-     - not run
+     - testbench run ``reset``, and every run checks that both outputs
+       change only at a rising edge of ``clk``
+     - passes; a copy with the plan's asynchronous gate fails it

@@ -633,6 +633,81 @@ uncertainty, about 120 ps of ``SDFH`` clock-to-output, 30 ps of setup and
 15 ps of derate on the unshared clock path, then divided by 1.05 for OCV.
 Stage cuts are drawn to 650 ps.
 
+Size
+----
+
+The specification plans about 46,000 placed cells for the base revision. The
+first synthesis of the full RTL, with hierarchy kept, gives 145,506 cells at
+``RECIP_ENTRIES`` = 512 (run 1 in runs/). ``RECIP_ENTRIES`` is therefore
+set to 256, its smallest legal value, which gives 143,689 cells. The planned
+size is corrected to this count. About a quarter of the cells are
+flip-flops and the inverters on their outputs, because every flip-flop of
+the kit that has a scan twin has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - buffers
+     - clock gates
+   * - ``u_chroma``
+     - 68,392
+     - 7,324
+     - 3,207
+     - 9
+   * - ``u_gf_v``
+     - 35,334
+     - 4,744
+     - 2,291
+     - 8
+   * - ``u_gf_h``
+     - 32,011
+     - 4,286
+     - 2,008
+     - 7
+   * - ``u_green``
+     - 1,785
+     - 470
+     - 116
+     - 2
+   * - ``u_chroma_prep``
+     - 1,629
+     - 347
+     - 120
+     - 2
+   * - ``u_config``
+     - 1,255
+     - 214
+     - 230
+     - 0
+   * - ``u_raw``
+     - 1,048
+     - 437
+     - 34
+     - 1
+   * - ``u_tentative``
+     - 964
+     - 162
+     - 51
+     - 1
+   * - ``u_input``, ``u_output``, ``u_flow``, ``u_reset_sync`` and top
+     - 1,271
+     - 176
+     - 112
+     - 3
+   * - total, ``RECIP_ENTRIES`` = 256
+     - 143,689
+     - 18,160
+     - 8,169
+     - 33
+
+The plan's estimate of 61,000 cells counted the operators alone. The count
+above adds the pipeline registers that cut every multiplier and wide sum to
+the 650 ps stage, the realignment registers of the chained line memories,
+and the position that travels with each stream.
+
 Floorplan
 ---------
 

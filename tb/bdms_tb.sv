@@ -417,8 +417,12 @@ module bdms_tb;
       $finish;
     end
 
-    // reset edges
-    if (!rst_n) begin
+    // reset edges, counted in functional mode only
+    if (test_mode) begin
+      low_edges = 0;
+      high_edges = 5;
+      rst_seen_high = 1'b1;
+    end else if (!rst_n) begin
       if (rst_seen_high) begin
         low_edges = 0;
         rst_seen_high = 1'b0;
@@ -431,7 +435,7 @@ module bdms_tb;
       rst_seen_high = 1'b1;
       high_edges++;
     end
-    window = (!rst_n && low_edges >= 4) || (rst_n && high_edges <= 3);
+    window = !test_mode && ((!rst_n && low_edges >= 4) || (rst_n && high_edges <= 3));
     if (!rst_n && low_edges == 4)
       clear_monitor();
 
@@ -549,6 +553,18 @@ module bdms_tb;
       #(quarter_time);
     end
   endtask
+
+  // handshake outputs change only after a rising edge of clk, S2
+  realtime last_rise = 0.0;
+
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (rst_seen_high && $realtime != last_rise)
+      fail($sformatf("s_axis_tready %b or m_axis_tvalid %b changed at %0t, between clock edges",
+                     s_axis_tready, m_axis_tvalid, $realtime));
+  end
 
   task automatic finish_run();
     if (expected_frames.size() > 0 || out_have_frame)
@@ -1264,6 +1280,27 @@ module bdms_tb;
     wait_all_done(frame_budget(next, next));
     read_check(ADDR_FRAME_COUNT, 1);
     read_check(ADDR_FLAGS, 0);
+    test_mode_reset();
+  endtask
+
+  // in test mode reset bypasses the synchronizer and acts on the next edge, R14
+  task automatic test_mode_reset();
+    checks_on = 1'b0;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    tick();
+    if (s_axis_tready !== 1'b0)
+      fail("s_axis_tready high after the first edge of a reset in test mode");
+    rst_n = 1'b1;
+    tick();
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready low after the first edge of a release in test mode");
+    tick(4);
+    test_mode = 1'b0;
+    tick(4);
+    if (s_axis_tready !== 1'b1)
+      fail("s_axis_tready low after leaving test mode");
+    checks_on = 1'b1;
   endtask
 
   initial begin

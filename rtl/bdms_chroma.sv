@@ -4,7 +4,7 @@ module bdms_chroma
   input  logic        clk,
   input  logic        rst,
   input  logic        advance,
-  // the blend settings are not used here
+  // the green epsilon and the blend settings are not used here
   /* verilator lint_off UNUSEDSIGNAL */
   input  settings_t   settings,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -22,7 +22,7 @@ module bdms_chroma
 
   localparam int LAST_STAGE = 37;
 
-  // border flags of a centre row or column, first, second, second last, last
+  // centre on the first, second, second last or last row or column
   function automatic logic [3:0] row_border(logic [15:0] row, logic [14:0] height);
     return {row == {1'b0, height} - 16'd1, row == {1'b0, height} - 16'd2, row == 16'd1, row == 16'd0};
   endfunction
@@ -121,7 +121,7 @@ module bdms_chroma
   logic [13:0]      added_red;
   logic [13:0]      added_blue;
 
-  // position pipeline, the stream row is carried and each stage subtracts its own offset
+  // position pipeline, indexed by advances from the input stream
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int stage = 1; stage <= LAST_STAGE; stage++)
@@ -145,7 +145,7 @@ module bdms_chroma
     end
   end
 
-  // border and site flags, each one stage ahead of its use
+  // border and site flags, one stage ahead of use
   always_comb begin
     residual_centre.valid = valid_delay[30];
     residual_centre.row = row_delay[30] - 16'd4;
@@ -175,7 +175,7 @@ module bdms_chroma
     end
   end
 
-  // first pass store, four chained lines of G, Rt and Bt as {Bt, Rt, G}
+  // first pass store, {Bt, Rt, G} per line
   assign stored_line[1] = first_read[0][35:0];
   assign stored_line[2] = {first_read[1][23:0], first_read[0][47:36]};
   assign stored_line[3] = {first_read[2][11:0], first_read[1][47:24]};
@@ -209,7 +209,7 @@ module bdms_chroma
     .read_data  (first_read[2])
   );
 
-  // realign the chain, then mirror about the first and last rows
+  // realign and mirror the window column
   always_ff @(posedge clk) begin
     if (advance) begin
       line_0_delay[1] <= {in_blue, in_red, in_guide};
@@ -245,7 +245,7 @@ module bdms_chroma
     assign blue_lines[line] = first_window[line][35:24];
   end
 
-  // guide terms, shared by both filters
+  // guide terms
   for (genvar line = 0; line < 5; line++) begin : g_squares
     always_ff @(posedge clk) begin
       if (advance)
@@ -293,7 +293,7 @@ module bdms_chroma
     .sum    (square_box)
   );
 
-  // denominator, with the square of SI split in halves of one stage each
+  // denominator, SI squared in two halves
   always_ff @(posedge clk) begin
     if (advance) begin
       eps_term <= 26'({settings.eps_chroma, 9'd0}) + 26'({settings.eps_chroma, 6'd0})
@@ -359,7 +359,7 @@ module bdms_chroma
     .q                    (q_blue)
   );
 
-  // a and b stores, addressed by the coefficient stream
+  // a and b stores
   assign coef_address = column_delay[19];
 
   bdms_sram_256x64 u_mem_3 (
@@ -394,7 +394,7 @@ module bdms_chroma
     .read_data  (blue_store_read[127:64])
   );
 
-  // G and M of line 4, held until the filter outputs of the same pixel
+  // G and M of line 4 until the residual
   always_ff @(posedge clk) begin
     if (advance) begin
       centre_guide_delay[1] <= guide_lines[4];
@@ -421,7 +421,7 @@ module bdms_chroma
     end
   end
 
-  // residual store, two chained lines of u and one line of qR, qB and G
+  // residual store
   assign stored_residual_1 = residual_read[12:0];
   assign stored_residual_2 = residual_read[25:13];
   assign stored_output = residual_read[61:26];
@@ -436,7 +436,7 @@ module bdms_chroma
     .read_data  (residual_read)
   );
 
-  // realign the residual column, mirrored about the first and last rows
+  // realign and mirror the residual column
   always_ff @(posedge clk) begin
     if (advance) begin
       residual_line_0_delay[29] <= residual;
@@ -450,7 +450,7 @@ module bdms_chroma
     end
   end
 
-  // residual interpolation, mirrored about the first and last columns
+  // residual interpolation
   for (genvar row = 0; row < 3; row++) begin : g_residual_window
     assign residual_window[row][0] = output_column_first ? residual_column_new[row] : residual_column_old[row];
     assign residual_window[row][1] = residual_column_centre[row];
@@ -477,7 +477,7 @@ module bdms_chroma
     end
   end
 
-  // add-back, {G, qB, qR} of the centre from the residual store
+  // add-back and clamp
   assign added_red = {2'd0, output_delay[32][11:0]} + {residual_red[12], residual_red};
   assign added_blue = {2'd0, output_delay[32][23:12]} + {residual_blue[12], residual_blue};
 

@@ -11,9 +11,9 @@ module bdms_chroma_box #(
   logic [BITS-1:0] inner_left;
   logic [BITS-1:0] outer_left;
 
-  // tap 0 is two columns right of the centre, tap 4 two columns left of it.
-  // The flags are one-hot, since a frame is at least eight wide, so the
-  // selects are plain and-or terms ahead of the adder tree.
+  // tap 0 is two columns right of the centre, tap 4 two columns left
+  // frames are at least eight wide, so the flags are one-hot and each
+  // select is a single and-or level ahead of the adder tree
   assign outer_right = ({BITS{~border[2] & ~border[3]}} & taps[0])
                      | ({BITS{border[2]}} & taps[2])
                      | ({BITS{border[3]}} & taps[4]);

@@ -63,7 +63,7 @@ module bdms_chroma_filter (
   logic [19:0]      sum_a;
   logic [20:0]      sum_b;
 
-  // products of guide and input, one per line
+  // products of guide and input
   for (genvar line = 0; line < 5; line++) begin : g_products
     always_ff @(posedge clk) begin
       if (advance)
@@ -78,7 +78,7 @@ module bdms_chroma_filter (
     end
   end
 
-  // column sums and the horizontal taps
+  // column sums and taps
   always_ff @(posedge clk) begin
     if (advance) begin
       input_column[0] <= input_column_new;
@@ -112,7 +112,7 @@ module bdms_chroma_filter (
     .sum    (product_box)
   );
 
-  // covariance, with the cross product split in halves of one stage each
+  // covariance, SI times Sp in two halves
   always_ff @(posedge clk) begin
     if (advance) begin
       sum_input_delay[8] <= input_box;
@@ -144,7 +144,7 @@ module bdms_chroma_filter (
     .b         (b)
   );
 
-  // a and b store, four chained lines in two words
+  // a and b store
   assign store_read = store_read_data;
   assign stored_line[1] = store_read[30:0];
   assign stored_line[2] = store_read[61:31];
@@ -153,7 +153,7 @@ module bdms_chroma_filter (
 
   assign store_write_data = {2'd0, stored_line[3], stored_line[2], 2'd0, stored_line[1], b, a};
 
-  // realign the chain, then mirror about the first and last rows
+  // realign and mirror the window column
   always_ff @(posedge clk) begin
     if (advance) begin
       line_0_delay[18] <= {b, a};
@@ -178,7 +178,7 @@ module bdms_chroma_filter (
     .mirrored (coef_mirrored)
   );
 
-  // column sums of a and b, sign extended
+  // column sums of a and b
   for (genvar line = 0; line < 5; line++) begin : g_extend_lines
     assign a_lines[line] = {{3{coef_window[line][14]}}, coef_window[line][14:0]};
     assign b_lines[line] = {{3{coef_window[line][30]}}, coef_window[line][30:15]};

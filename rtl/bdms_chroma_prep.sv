@@ -56,12 +56,13 @@ module bdms_chroma_prep
   logic [12:0] blue;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // prep store, two chained lines of M and one line of G
+  // prep store
   assign store_read = prep_read_data;
   assign stored_mosaic_1 = store_read[11:0];
   assign stored_mosaic_2 = store_read[23:12];
   assign stored_green_1 = store_read[43:32];
 
+  // the final revision's weight line in bits 51:44 is written 0 here
   assign prep_address = in_pos.col;
   assign prep_write_data = {12'd0, 8'd0, in_green, 8'd0, stored_mosaic_1, in_mosaic};
 
@@ -89,7 +90,7 @@ module bdms_chroma_prep
     end
   end
 
-  // border flags of the centre row, one line above the stream
+  // border and site flags
   always_comb begin
     column_centre_row = row_delay[1] - 16'd1;
     window_centre.valid = valid_delay[3];
@@ -108,7 +109,7 @@ module bdms_chroma_prep
     end
   end
 
-  // realign the chain into one column, mirrored about the first and last row
+  // realign and mirror the window column
   always_ff @(posedge clk) begin
     if (advance) begin
       bottom_delay[1] <= in_mosaic;
@@ -122,7 +123,7 @@ module bdms_chroma_prep
     end
   end
 
-  // 3x3 window, mirrored about the first and last column
+  // 3x3 window
   for (genvar row = 0; row < 3; row++) begin : g_window
     assign window[row][0] = {1'b0, column_first ? column_new[row] : column_old[row]};
     assign window[row][1] = {1'b0, column_centre_data[row]};
@@ -139,7 +140,7 @@ module bdms_chroma_prep
     .blue     (blue)
   );
 
-  // guide of the centre row, read one access ahead of the window
+  // guide of the centre, one access ahead
   always_ff @(posedge clk) begin
     if (advance) begin
       guide_delay[1] <= stored_green_1;

@@ -472,7 +472,8 @@ the edge. Each chained field is therefore skewed by one position: field
 the word read by the previous access, and field 0 with the stream's new
 value. Read at position ``P``, field ``k`` holds the value of position
 ``P - (k+1)*W - k``. Registers of ``3-k`` advances realign a chain of four
-lines. A macro can hold fields of streams of different horizontal latency,
+lines, and one more register after the read keeps the macro's 218 ps
+clock-to-output out of the adders that follow. A macro can hold fields of streams of different horizontal latency,
 because every stream advances on the same enable, and each field is only
 written and read by its own stream at the column of the stream that
 addresses the macro.
@@ -548,8 +549,12 @@ Field map
        (36)
      - 62
 
-A field of ``I`` and ``p`` holds ``I`` in its low 12 bits. A field of ``a``
-and ``b`` holds ``a`` in its low 15 bits and ``b`` above it. The vertical
+Fields are packed from bit 0 upwards in the order that the table lists
+them, and the values of one line in the order given (``I`` then ``p``,
+``a`` then ``b``, ``G`` then ``Rt`` then ``Bt``, ``qR`` then ``qB`` then
+``G``). A field of ``I`` and ``p`` therefore holds ``I`` in its low 12 bits,
+and a field of ``a`` and ``b`` holds ``a`` in its low 15 bits and ``b``
+above it. The vertical
 unit's residual line holds ``Dv`` at a green site and ``qv`` at a red or
 blue site, since the interpolation needs the residual of the neighbouring
 lines and the filter output of the centre line.

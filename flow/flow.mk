@@ -1,0 +1,65 @@
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_BUILD  ?= build/flow
+DESIGN_JSON ?= design.json
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/bergelmir_dms/base
+FLOW_DIGESTS = $(FLOW_BUILD)/digests
+FLOW_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+# the platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 is barred because it has no scan twin.
+FLOW_SETTINGS = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=8 \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
+
+FLOW_COMMON_INPUTS = flow/config.mk flow/layer_rc.tcl
+SYNTH_INPUTS       = $(FLOW_COMMON_INPUTS) $(DESIGN_JSON) $(FLOW_RTL) flow/synth.tcl constraints/func.sdc
+FLOORPLAN_INPUTS   = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc doc/interface.rst \
+	flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS       = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/scan_swap.tcl
+
+# a stage runs again only when the digest of its inputs and settings differs
+# from the one recorded after its last run, so a new date alone changes nothing
+define flow_stage
+	@mkdir -p $(FLOW_DIGESTS)
+	@digest=$$( (sha256sum $(2) && echo "$(FLOW_SETTINGS)") | sha256sum | cut -d' ' -f1) && \
+	if [ -e $(3) ] && [ "$$digest" = "$$(cat $(FLOW_DIGESTS)/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged, keeping $(3)"; \
+	else \
+		rm -f $(FLOW_DIGESTS)/$(1) && $(ORFS) $(4) && echo "$$digest" > $(FLOW_DIGESTS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-test report-place
+
+synth:
+	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan)
+
+place: floorplan
+	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-place)
+
+early: place
+	signoff run signoff/bergelmir_dms.toml -D design_json=$(DESIGN_JSON) --early $(FLOW_RESULTS)/3_place.odb \
+		--out $(FLOW_BUILD)/early
+
+# settings that the floorplan check holds, as the flow resolves them
+$(FLOW_BUILD)/settings.txt: place
+	$(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-SCAN_CHAIN_COUNT print-MACRO_ROWS_HALO_X \
+		print-TAP_DISTANCE print-RESET_SYNC_INSTANCE | grep -E '^[A-Z_]+: ' > $@
+
+check-floorplan: $(FLOW_BUILD)/settings.txt
+	CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_SYNTHESIS=$(FLOW_RESULTS)/1_synth.odb \
+	CHECK_SETTINGS=$(FLOW_BUILD)/settings.txt INTERFACE_TABLE=doc/interface.rst \
+		openroad -no_init -no_splash -threads 8 -exit flow/check_floorplan.tcl
+
+check-floorplan-test: $(FLOW_BUILD)/settings.txt
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(FLOW_RESULTS) tests/flow/check_floorplan_fails.sh
+
+report-place: place
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report CORNERS=
+	IMAGE_DATABASE=$(FLOW_RESULTS)/3_place.odb IMAGE_SHAPES=$(FLOW_BUILD)/placed_shapes.txt \
+		openroad -no_init -no_splash -exit flow/layout_shapes.tcl
+	klayout -zz -r flow/layout_image.py -rd shapes=$(FLOW_BUILD)/placed_shapes.txt -rd image=$(FLOW_BUILD)/placed.png

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# flow/check_floorplan.tcl passes on the placed design and must fail on a
+# copy of the settings with M8 as the top routing layer and on a database
+# with one input pin moved to the north edge
+set -u
+
+build=${FLOW_BUILD:-build/flow}
+results=${FLOW_RESULTS:-$build/results/asap7/bergelmir_dms/base}
+work=$build/check_floorplan_test
+mkdir -p "$work"
+
+run_check() {
+    CHECK_DATABASE=$1 CHECK_SYNTHESIS=$results/1_synth.odb CHECK_SETTINGS=$2 INTERFACE_TABLE=doc/interface.rst \
+        openroad -no_init -no_splash -threads 8 -exit flow/check_floorplan.tcl > "$3" 2>&1
+}
+
+passed=0
+failed=0
+outcome() {
+    if [ "$1" = 0 ]; then
+        passed=$((passed + 1))
+        echo "pass  $2"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $2"
+    fi
+}
+
+run_check "$results/3_place.odb" "$build/settings.txt" "$work/clean.log"
+outcome $? "the placed design passes ($work/clean.log)"
+
+sed 's/^MAX_ROUTING_LAYER: .*/MAX_ROUTING_LAYER: M8/' "$build/settings.txt" > "$work/settings_m8.txt"
+if run_check "$results/3_place.odb" "$work/settings_m8.txt" "$work/layer.log"; then
+    outcome 1 "M8 as the top routing layer was accepted"
+else
+    grep -q '^layers *FAIL' "$work/layer.log"
+    outcome $? "M8 as the top routing layer fails the layer check ($work/layer.log)"
+fi
+
+rm -f "$work/moved_pin.odb"
+cat > "$work/move_pin.tcl" <<TCL
+read_db $results/3_place.odb
+set die [[ord::get_db_block] getDieArea]
+set x [expr {([\$die xMax] - 5000) / 1000.0}]
+set y [expr {[\$die yMax] / 1000.0}]
+place_pin -pin_name {s_axis_tdata[3]} -layer M5 -location [list \$x \$y] -pin_size {0.024 0.4} -force_to_die_boundary
+write_db $work/moved_pin.odb
+TCL
+openroad -no_init -no_splash -threads 8 -exit "$work/move_pin.tcl" > "$work/move_pin.log" 2>&1
+if [ ! -e "$work/moved_pin.odb" ]; then
+    outcome 1 "the database with a moved pin could not be written ($work/move_pin.log)"
+elif run_check "$work/moved_pin.odb" "$build/settings.txt" "$work/pin.log"; then
+    outcome 1 "a stream pin on the north edge was accepted"
+else
+    grep -q '^pins *FAIL' "$work/pin.log"
+    outcome $? "a stream pin on the north edge fails the pin check ($work/pin.log)"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

@@ -24,10 +24,10 @@ bench: cases
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
 mutants: cases
-	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) --only mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
 # continuous integration
-ci: test-model check-cases bench early check-floorplan check-floorplan-test
+ci: test-model check-cases bench mutants early check-floorplan check-floorplan-test
 
 clean:
 	rm -rf $(BUILD)/*

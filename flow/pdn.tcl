@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails on M1 and M2, straps on M5 to M7 among the signal wires and wide
 # straps on M8 and M9 above them, with the block pins on M9. the M5 straps
 # stand 2.7 um apart because rows that start at a macro halo are fed from one
-# side only, and at 5.4 um their first cells dropped 60 mV.
+# side only. at the stock 5.4 um their first cells dropped 69 mV at the slow
+# corner with 10% activity, and 25 mV at 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -13,20 +13,27 @@ module bdms_box_output
   output logic [SAMPLE_BITS-1:0]    q
 );
 
-  localparam int HALF_BITS = SAMPLE_BITS / 2;
-  localparam int HALF_PRODUCT_BITS = SA_BITS + HALF_BITS + 1;
+  localparam int NIBBLES = SAMPLE_BITS / 4;
+  localparam int NIBBLE_PRODUCT_BITS = SA_BITS + 5;
   localparam int TOTAL_BITS = SB_BITS + SAMPLE_BITS + 2;
   localparam int VALUE_BITS = SB_BITS + 2;
 
-  // SA times I in two halves of I
-  logic signed [HALF_PRODUCT_BITS-1:0] product_low;
-  logic signed [HALF_PRODUCT_BITS-1:0] product_high;
-  logic signed [SB_BITS-1:0]           sum_b_1;
+  // bounds of v for a quotient below 0 and above 4095, from the divisor of
+  // bdms_gf_divide
+  localparam int     SCALE = (N == 25) ? 20 : 19;
+  localparam longint FACTOR = (N == 25) ? 41943 : 34953;
+  localparam longint LOW_LIMIT = -((longint'(1) << (SCALE - 1)) / FACTOR);
+  localparam longint HIGH_LIMIT = ((longint'(SAMPLE_MAX + 1) << SCALE) - (longint'(1) << (SCALE - 1)) + FACTOR - 1) / FACTOR;
+
+  // SA times I in nibbles of I
+  logic signed [NIBBLE_PRODUCT_BITS-1:0] product_1 [NIBBLES];
+  logic signed [SB_BITS-1:0]             sum_b_1;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_low <= sum_a * $signed({1'b0, guide[HALF_BITS-1:0]});
-      product_high <= sum_a * $signed({1'b0, guide[SAMPLE_BITS-1:HALF_BITS]});
+      for (int nibble = 0; nibble < NIBBLES; nibble++) begin
+        product_1[nibble] <= sum_a * $signed({1'b0, guide[4*nibble +: 4]});
+      end
       sum_b_1 <= sum_b;
     end
   end
@@ -35,7 +42,12 @@ module bdms_box_output
   logic signed [TOTAL_BITS-1:0] total;
   logic signed [VALUE_BITS-1:0] value_2;
 
-  assign total = (TOTAL_BITS'(product_high) <<< HALF_BITS) + TOTAL_BITS'(product_low) + (TOTAL_BITS'(sum_b_1) <<< 12);
+  always_comb begin
+    total = TOTAL_BITS'(sum_b_1) <<< 12;
+    for (int nibble = 0; nibble < NIBBLES; nibble++) begin
+      total = total + (TOTAL_BITS'(product_1[nibble]) <<< (4 * nibble));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -43,11 +55,13 @@ module bdms_box_output
     end
   end
 
-  // divN and clamp
-  logic signed [VALUE_BITS-1:0] quotient;
+  // divN and clamp, with the clamp decided on v beside the division so that
+  // only the low 12 bits of the quotient are formed
+  logic [SAMPLE_BITS-1:0] quotient;
 
   bdms_gf_divide #(
     .VALUE_BITS(VALUE_BITS),
+    .QUOTIENT_BITS(SAMPLE_BITS),
     .N(N)
   ) u_divide (
     .value(value_2),
@@ -56,14 +70,14 @@ module bdms_box_output
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (quotient < 0) begin
+      if (value_2 < $signed(VALUE_BITS'(LOW_LIMIT))) begin
         q <= '0;
       end
-      else if (quotient > VALUE_BITS'(SAMPLE_MAX)) begin
+      else if (value_2 >= $signed(VALUE_BITS'(HIGH_LIMIT))) begin
         q <= SAMPLE_BITS'(SAMPLE_MAX);
       end
       else begin
-        q <= quotient[SAMPLE_BITS-1:0];
+        q <= quotient;
       end
     end
   end

@@ -41,7 +41,10 @@ module bdms_flow
 
   // Every unit has its own copy of the advance register to keep the enable
   // fanout local. The keep attribute stops synthesis from merging them.
-  assign advance_next = m_axis_tready & (in_valid_next | flush_next);
+  // frame_end is left out of the advance term, because it only comes with a
+  // frame pixel, which raises in_valid_next as well. This keeps the width and
+  // height compares of the input unit off the path to the copies.
+  assign advance_next = m_axis_tready & (in_valid_next | (flush & ~last_pixel_loaded));
 
   (* keep *) always_ff @(posedge clk) begin
     if (rst)
@@ -64,22 +67,37 @@ module bdms_flow
   end
 
   // raw stream position, continued through the flush
+  // A frame start only sets restart, which reads the position as (0, 0) until
+  // the next advance. This keeps the late frame_start off the counter flops.
+  logic        restart;
+  logic [7:0]  column;
+  logic [15:0] row;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      restart <= 1'b0;
+    else if (frame_start)
+      restart <= 1'b1;
+    else if (advance_local)
+      restart <= 1'b0;
+  end
+
+  assign column = restart ? 8'd0 : next_column;
+  assign row = restart ? 16'd0 : next_row;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       next_column <= '0;
       next_row <= '0;
     end
-    else if (frame_start) begin
-      next_column <= '0;
-      next_row <= '0;
-    end
     else if (advance_local) begin
-      if ({1'b0, next_column} == settings.width - 9'd1) begin
+      if ({1'b0, column} == settings.width - 9'd1) begin
         next_column <= '0;
-        next_row <= next_row + 16'd1;
+        next_row <= row + 16'd1;
       end
       else begin
-        next_column <= next_column + 8'd1;
+        next_column <= column + 8'd1;
+        next_row <= row;
       end
     end
   end
@@ -93,8 +111,8 @@ module bdms_flow
 
   always_ff @(posedge clk) begin
     if (advance_local) begin
-      raw_pos.row <= next_row;
-      raw_pos.col <= next_column;
+      raw_pos.row <= row;
+      raw_pos.col <= column;
       raw_sample <= in_sample;
     end
   end

@@ -19,8 +19,6 @@ module bdms_guided_filter
   // window shape, rows by columns
   localparam int ROWS = VERTICAL ? 5 : 3;
   localparam int ROW_STEP = VERTICAL ? 1 : 2;
-  localparam int COLUMNS = VERTICAL ? 3 : 5;
-  localparam int COLUMN_STEP = VERTICAL ? 2 : 1;
   localparam logic [4:0] ROW_TAPS = VERTICAL ? 5'b11111 : 5'b10101;
   localparam logic [4:0] COLUMN_TAPS = VERTICAL ? 5'b10101 : 5'b11111;
 
@@ -32,10 +30,8 @@ module bdms_guided_filter
   // sum widths of one window column
   localparam int LINEAR_BITS = SAMPLE_BITS + $clog2(ROWS);
   localparam int PRODUCT_BITS = PAIR_BITS + $clog2(ROWS);
-  localparam int COLUMN_BITS = 2 * LINEAR_BITS + 2 * PRODUCT_BITS;
   localparam int COLUMN_A_BITS = 15 + $clog2(ROWS);
   localparam int COLUMN_B_BITS = 16 + $clog2(ROWS);
-  localparam int COLUMN_AB_BITS = COLUMN_A_BITS + COLUMN_B_BITS;
 
   function automatic logic [3:0] border(logic [15:0] place, logic [15:0] last);
     return {place == last, place == last - 16'd1, place == 16'd1, place == 16'd0};
@@ -51,11 +47,40 @@ module bdms_guided_filter
     return sum;
   endfunction
 
+  // weight of a column in the box sum, the number of used window taps that
+  // the mirror maps onto it. A legal width of 8 or more raises at most one
+  // edge flag, so the weight is 0, 1 or 2.
+  function automatic logic [1:0] column_weight(logic [3:0] edges, int tap);
+    int source;
+    int weight;
+    weight = 0;
+    for (int window = 0; window < 5; window++) begin
+      source = window;
+      if (edges[0] && window == 0) source = 4;
+      if (edges[0] && window == 1) source = 3;
+      if (edges[1] && window == 0) source = 2;
+      if (edges[2] && window == 4) source = 2;
+      if (edges[3] && window == 4) source = 0;
+      if (edges[3] && window == 3) source = 1;
+      if (COLUMN_TAPS[window] && source == tap) weight++;
+    end
+    return 2'(weight);
+  endfunction
+
+  function automatic logic [27:0] weighted(logic [27:0] value, logic [1:0] weight);
+    return ({28{weight[0]}} & value) | ({28{weight[1]}} & (value << 1));
+  endfunction
+
+  // frame limits, registered because the settings come from across the die
   logic [15:0] last_row;
   logic [15:0] last_col;
 
-  assign last_row = 16'(settings.height) - 16'd1;
-  assign last_col = 16'(settings.width) - 16'd1;
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      last_row <= 16'(settings.height) - 16'd1;
+      last_col <= 16'(settings.width) - 16'd1;
+    end
+  end
 
   // position of every stage, and a name ending in _n is a register of stage n
   position_t [STAGES:1] position;
@@ -141,20 +166,33 @@ module bdms_guided_filter
     .window(sample_window)
   );
 
-  // products of each window row
-  logic [ROWS-1:0][SAMPLE_BITS-1:0]  guide_6;
-  logic [ROWS-1:0][SAMPLE_BITS-1:0]  input_6;
-  logic [ROWS-1:0][PAIR_BITS-1:0]    square_6;
-  logic [ROWS-1:0][PAIR_BITS-1:0]    cross_6;
+  // products of each window row, the cross product in two halves of p
+  localparam int HALF_BITS = SAMPLE_BITS / 2;
+  localparam int HALF_PRODUCT_BITS = SAMPLE_BITS + HALF_BITS;
+  localparam int HALF_COLUMN_BITS = HALF_PRODUCT_BITS + $clog2(ROWS);
+
+  logic [ROWS-1:0][SAMPLE_BITS-1:0]       guide_6;
+  logic [ROWS-1:0][SAMPLE_BITS-1:0]       input_6;
+  logic [ROWS-1:0][PAIR_BITS-1:0]         square_6;
+  logic [ROWS-1:0][HALF_PRODUCT_BITS-1:0] cross_low_6;
+  logic [ROWS-1:0][HALF_PRODUCT_BITS-1:0] cross_high_6;
 
   for (genvar row = 0; row < ROWS; row++) begin : g_product
     logic [SAMPLE_BITS-1:0] guide_5;
+    logic [SAMPLE_BITS-1:0] guide_cross_5;
     logic [SAMPLE_BITS-1:0] input_5;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       if (advance) begin
         guide_5 <= sample_window[row*ROW_STEP][SAMPLE_BITS-1:0];
         input_5 <= sample_window[row*ROW_STEP][PAIR_BITS-1:SAMPLE_BITS];
+      end
+    end
+
+    // a second copy of I feeds the cross products
+    (* keep *) always_ff @(posedge clk) begin
+      if (advance) begin
+        guide_cross_5 <= sample_window[row*ROW_STEP][SAMPLE_BITS-1:0];
       end
     end
 
@@ -163,137 +201,171 @@ module bdms_guided_filter
         guide_6[row] <= guide_5;
         input_6[row] <= input_5;
         square_6[row] <= square(guide_5);
-        cross_6[row] <= guide_5 * input_5;
+        cross_low_6[row] <= guide_cross_5 * input_5[HALF_BITS-1:0];
+        cross_high_6[row] <= guide_cross_5 * input_5[SAMPLE_BITS-1:HALF_BITS];
       end
     end
   end
 
   // column sums
-  logic [LINEAR_BITS-1:0]  column_guide;
-  logic [LINEAR_BITS-1:0]  column_input;
-  logic [PRODUCT_BITS-1:0] column_square;
-  logic [PRODUCT_BITS-1:0] column_cross;
-  logic [COLUMN_BITS-1:0]  column_7;
+  logic [LINEAR_BITS-1:0]      column_guide;
+  logic [LINEAR_BITS-1:0]      column_input;
+  logic [PRODUCT_BITS-1:0]     column_square;
+  logic [HALF_COLUMN_BITS-1:0] column_cross_low;
+  logic [HALF_COLUMN_BITS-1:0] column_cross_high;
+  logic [LINEAR_BITS-1:0]      column_guide_7;
+  logic [LINEAR_BITS-1:0]      column_input_7;
+  logic [PRODUCT_BITS-1:0]     column_square_7;
+  logic [HALF_COLUMN_BITS-1:0] column_cross_low_7;
+  logic [HALF_COLUMN_BITS-1:0] column_cross_high_7;
 
   always_comb begin
     column_guide = '0;
     column_input = '0;
     column_square = '0;
-    column_cross = '0;
+    column_cross_low = '0;
+    column_cross_high = '0;
     for (int row = 0; row < ROWS; row++) begin
       column_guide = column_guide + LINEAR_BITS'(guide_6[row]);
       column_input = column_input + LINEAR_BITS'(input_6[row]);
       column_square = column_square + PRODUCT_BITS'(square_6[row]);
-      column_cross = column_cross + PRODUCT_BITS'(cross_6[row]);
+      column_cross_low = column_cross_low + HALF_COLUMN_BITS'(cross_low_6[row]);
+      column_cross_high = column_cross_high + HALF_COLUMN_BITS'(cross_high_6[row]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      column_7 <= {column_cross, column_square, column_input, column_guide};
+      column_guide_7 <= column_guide;
+      column_input_7 <= column_input;
+      column_square_7 <= column_square;
+      column_cross_low_7 <= column_cross_low;
+      column_cross_high_7 <= column_cross_high;
     end
   end
 
-  // first pass box sums over mirrored columns
-  logic [3:0][COLUMN_BITS-1:0] column_delay;
-  logic [4:0][COLUMN_BITS-1:0] column_window;
-  logic [3:0]                  column_edges_9;
+  // first pass box sums
+  // The columns of a window pass column_7 on five consecutive advances, from
+  // the left tap to the right, while its centre moves from stage 5 to stage 9.
+  // Each stage adds the column weighted for its own centre, so the mirror
+  // costs no multiplexer after the newest column.
+  logic [10:6][15:0] box_guide;
+  logic [10:6][15:0] box_input;
+  logic [10:6][27:0] box_square;
+  logic [10:6][27:0] box_cross;
+  logic [15:0]       box_guide_square_10;
+
+  for (genvar stage = 5; stage <= 9; stage++) begin : g_box
+    logic [4:0][1:0] weight;
+    logic [15:0]     guide_term;
+    logic [15:0]     input_term;
+    logic [27:0]     square_term;
+    logic [27:0]     cross_term;
+
+    if (COLUMN_TAPS[stage-5]) begin : g_used
+      logic [1:0] weight_next;
+
+      assign weight_next = column_weight(border(16'(position[stage-1].col), last_col), stage - 5);
+
+      // one copy for each sum and two for SIp, which keeps the select fanout
+      // local
+      for (genvar group = 0; group < 5; group++) begin : g_copy
+        (* keep *) always_ff @(posedge clk) begin
+          if (advance) begin
+            weight[group] <= weight_next;
+          end
+        end
+      end
+    end
+    else begin : g_unused
+      assign weight = '0;
+    end
+
+    assign guide_term = 16'(weighted(28'(column_guide_7), weight[0]));
+    assign input_term = 16'(weighted(28'(column_input_7), weight[1]));
+    assign square_term = weighted(28'(column_square_7), weight[2]);
+    assign cross_term = weighted(28'(column_cross_low_7), weight[3]) + (weighted(28'(column_cross_high_7), weight[4]) << HALF_BITS);
+
+    if (stage == 5) begin : g_first
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          box_guide[6] <= guide_term;
+          box_input[6] <= input_term;
+          box_square[6] <= square_term;
+          box_cross[6] <= cross_term;
+        end
+      end
+    end
+    else begin : g_add
+      (* keep *) always_ff @(posedge clk) begin
+        if (advance) begin
+          box_guide[stage+1] <= box_guide[stage] + guide_term;
+          box_input[stage+1] <= box_input[stage] + input_term;
+          box_square[stage+1] <= box_square[stage] + square_term;
+          box_cross[stage+1] <= box_cross[stage] + cross_term;
+        end
+      end
+    end
+
+    // a second copy of SI feeds the SI*SI products
+    if (stage == 9) begin : g_last
+      (* keep *) always_ff @(posedge clk) begin
+        if (advance) begin
+          box_guide_square_10 <= box_guide[stage] + guide_term;
+        end
+      end
+    end
+  end
+
+  // covariance and variance terms, SI*Sp in nibbles of Sp and
+  // SI*SI = {SIh*SIh, SIl*SIl} + (SIh*SIl << 9) in bytes of SI
+  logic [15:0]      eps_green_9;
+  logic [23:0]      epsilon_10;
+  logic [31:0]      cross_11;
+  logic [31:0]      square_11;
+  logic [3:0][19:0] guide_input_11;
+  logic [31:0]      guide_square_outer_11;
+  logic [15:0]      guide_square_inner_11;
+  logic [15:0]      guide_11;
+  logic [15:0]      input_11;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      column_delay <= {column_7, column_delay[3:1]};
-      column_edges_9 <= border(16'(position[8].col), last_col);
-    end
-  end
-
-  bdms_gf_mirror #(
-    .WIDTH(COLUMN_BITS),
-    .USED(COLUMN_TAPS)
-  ) u_column_mirror (
-    .taps({column_7, column_delay}),
-    .edges(column_edges_9),
-    .window(column_window)
-  );
-
-  logic [COLUMNS-1:0][LINEAR_BITS-1:0]  window_guide;
-  logic [COLUMNS-1:0][LINEAR_BITS-1:0]  window_input;
-  logic [COLUMNS-1:0][PRODUCT_BITS-1:0] window_square;
-  logic [COLUMNS-1:0][PRODUCT_BITS-1:0] window_cross;
-
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    assign {window_cross[column], window_square[column], window_input[column], window_guide[column]} = column_window[column*COLUMN_STEP];
-  end
-
-  logic [15:0] box_guide;
-  logic [15:0] box_input;
-  logic [27:0] box_square;
-  logic [27:0] box_cross;
-  logic [15:0] box_guide_10;
-  logic [15:0] box_input_10;
-  logic [27:0] box_square_10;
-  logic [27:0] box_cross_10;
-
-  always_comb begin
-    box_guide = '0;
-    box_input = '0;
-    box_square = '0;
-    box_cross = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      box_guide = box_guide + 16'(window_guide[column]);
-      box_input = box_input + 16'(window_input[column]);
-      box_square = box_square + 28'(window_square[column]);
-      box_cross = box_cross + 28'(window_cross[column]);
+      eps_green_9 <= settings.eps_green;
+      epsilon_10 <= eps_green_9 * 8'd225;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      box_guide_10 <= box_guide;
-      box_input_10 <= box_input;
-      box_square_10 <= box_square;
-      box_cross_10 <= box_cross;
+      cross_11 <= (32'(box_cross[10]) << 4) - 32'(box_cross[10]);
+      square_11 <= (32'(box_square[10]) << 4) - 32'(box_square[10]) + 32'(epsilon_10);
+      for (int nibble = 0; nibble < 4; nibble++) begin
+        guide_input_11[nibble] <= box_guide[10] * box_input[10][4*nibble +: 4];
+      end
+      guide_square_outer_11 <= {16'(square(12'(box_guide_square_10[15:8]))), 16'(square(12'(box_guide_square_10[7:0])))};
+      guide_square_inner_11 <= box_guide_square_10[15:8] * box_guide_square_10[7:0];
+      guide_11 <= box_guide[10];
+      input_11 <= box_input[10];
     end
   end
 
-  // covariance and variance, SI*Sp and SI*SI in byte halves of SI
-  logic [31:0] cross_11;
-  logic [31:0] square_11;
-  logic [23:0] guide_input_low_11;
-  logic [23:0] guide_input_high_11;
-  logic [23:0] guide_guide_low_11;
-  logic [23:0] guide_guide_high_11;
-  logic [23:0] epsilon_11;
-  logic [15:0] guide_11;
-  logic [15:0] input_11;
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      cross_11 <= (32'(box_cross_10) << 4) - 32'(box_cross_10);
-      square_11 <= (32'(box_square_10) << 4) - 32'(box_square_10);
-      guide_input_low_11 <= box_guide_10[7:0] * box_input_10;
-      guide_input_high_11 <= box_guide_10[15:8] * box_input_10;
-      guide_guide_low_11 <= box_guide_10[7:0] * box_guide_10;
-      guide_guide_high_11 <= box_guide_10[15:8] * box_guide_10;
-      epsilon_11 <= settings.eps_green * 8'd225;
-      guide_11 <= box_guide_10;
-      input_11 <= box_input_10;
-    end
-  end
-
-  logic signed [32:0] cov;
-  logic [32:0]        den_sum;
-  logic signed [32:0] cov_12;
+  // A zero den is left as it is, because the reciprocal gives 0 the entry and
+  // shift of 1. The covariance takes two more stages, which the reciprocal
+  // takes anyway.
+  logic [31:0]        cross_12;
+  logic [23:0]        guide_input_low_12;
+  logic [23:0]        guide_input_high_12;
   logic [31:0]        den_12;
   logic [15:0]        guide_12;
   logic [15:0]        input_12;
 
-  assign cov = $signed({1'b0, cross_11}) - $signed((33'(guide_input_high_11) << 8) + 33'(guide_input_low_11));
-  assign den_sum = 33'(square_11) + 33'(epsilon_11) - (33'(guide_guide_high_11) << 8) - 33'(guide_guide_low_11);
-
   always_ff @(posedge clk) begin
     if (advance) begin
-      cov_12 <= cov;
-      den_12 <= {den_sum[31:1], den_sum[0] | (den_sum[31:0] == '0)};
+      cross_12 <= cross_11;
+      guide_input_low_12 <= 24'(guide_input_11[0]) + (24'(guide_input_11[1]) << 4);
+      guide_input_high_12 <= 24'(guide_input_11[2]) + (24'(guide_input_11[3]) << 4);
+      den_12 <= square_11 - guide_square_outer_11 - (32'(guide_square_inner_11) << 9);
       guide_12 <= guide_11;
       input_12 <= input_11;
     end
@@ -321,7 +393,7 @@ module bdms_guided_filter
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      cov_13 <= cov_12;
+      cov_13 <= 33'(cross_12) - 33'(guide_input_low_12) - (33'(guide_input_high_12) << 8);
       cov_14 <= cov_13;
       guide_13 <= guide_12;
       guide_14 <= guide_13;
@@ -423,7 +495,8 @@ module bdms_guided_filter
   // second pass column sums
   logic signed [COLUMN_A_BITS-1:0] column_a;
   logic signed [COLUMN_B_BITS-1:0] column_b;
-  logic [COLUMN_AB_BITS-1:0]       column_ab_25;
+  logic signed [COLUMN_A_BITS-1:0] column_a_25;
+  logic signed [COLUMN_B_BITS-1:0] column_b_25;
 
   always_comb begin
     column_a = '0;
@@ -436,56 +509,56 @@ module bdms_guided_filter
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      column_ab_25 <= {column_b, column_a};
+      column_a_25 <= column_a;
+      column_b_25 <= column_b;
     end
   end
 
-  // second pass box sums over mirrored columns
-  logic [3:0][COLUMN_AB_BITS-1:0] column_ab_delay;
-  logic [4:0][COLUMN_AB_BITS-1:0] column_ab_window;
-  logic [3:0]                     column_ab_edges_27;
+  // second pass box sums, built like the first pass while the centre moves
+  // from stage 23 to stage 27
+  logic [28:24][18:0] box_a;
+  logic [28:24][19:0] box_b;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      column_ab_delay <= {column_ab_25, column_ab_delay[3:1]};
-      column_ab_edges_27 <= border(16'(position[26].col), last_col);
+  for (genvar stage = 23; stage <= 27; stage++) begin : g_box_ab
+    logic [1:0][1:0] weight;
+    logic [18:0]     a_term;
+    logic [19:0]     b_term;
+
+    if (COLUMN_TAPS[stage-23]) begin : g_used
+      logic [1:0] weight_next;
+
+      assign weight_next = column_weight(border(16'(position[stage-1].col), last_col), stage - 23);
+
+      for (genvar group = 0; group < 2; group++) begin : g_copy
+        (* keep *) always_ff @(posedge clk) begin
+          if (advance) begin
+            weight[group] <= weight_next;
+          end
+        end
+      end
     end
-  end
-
-  bdms_gf_mirror #(
-    .WIDTH(COLUMN_AB_BITS),
-    .USED(COLUMN_TAPS)
-  ) u_column_ab_mirror (
-    .taps({column_ab_25, column_ab_delay}),
-    .edges(column_ab_edges_27),
-    .window(column_ab_window)
-  );
-
-  logic [COLUMNS-1:0][COLUMN_A_BITS-1:0] window_a;
-  logic [COLUMNS-1:0][COLUMN_B_BITS-1:0] window_b;
-
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_column_ab
-    assign {window_b[column], window_a[column]} = column_ab_window[column*COLUMN_STEP];
-  end
-
-  logic signed [18:0] box_a;
-  logic signed [19:0] box_b;
-  logic signed [18:0] box_a_28;
-  logic signed [19:0] box_b_28;
-
-  always_comb begin
-    box_a = '0;
-    box_b = '0;
-    for (int column = 0; column < COLUMNS; column++) begin
-      box_a = box_a + 19'($signed(window_a[column]));
-      box_b = box_b + 20'($signed(window_b[column]));
+    else begin : g_unused
+      assign weight = '0;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      box_a_28 <= box_a;
-      box_b_28 <= box_b;
+    assign a_term = 19'(weighted(28'(column_a_25), weight[0]));
+    assign b_term = 20'(weighted(28'(column_b_25), weight[1]));
+
+    if (stage == 23) begin : g_first
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          box_a[24] <= a_term;
+          box_b[24] <= b_term;
+        end
+      end
+    end
+    else begin : g_add
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          box_a[stage+1] <= box_a[stage] + a_term;
+          box_b[stage+1] <= box_b[stage] + b_term;
+        end
+      end
     end
   end
 
@@ -512,8 +585,8 @@ module bdms_guided_filter
   ) u_box_output (
     .clk(clk),
     .advance(advance),
-    .sum_a(box_a_28),
-    .sum_b(box_b_28),
+    .sum_a(box_a[28]),
+    .sum_b(box_b[28]),
     .guide(centre[28][SAMPLE_BITS-1:0]),
     .q(q_31)
   );

@@ -29,6 +29,8 @@ module bdms_reciprocal
   endfunction
 
   // leading one and normalising shift
+  // A zero den shifts like 1 and so gets the entry and shift of 1. The green
+  // units rely on this for den = max(var + 225*eps, 1).
   logic [DEN_BITS-1:0] normal;
   logic [LEVELS-1:0]   zeros;
 

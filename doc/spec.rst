@@ -152,6 +152,11 @@ The products take 47 bits in the green units and 49 bits in the chroma
 units. The clamp limits ``a`` to the range of -4 to 4, so that ``b`` stays
 within 16 bits.
 
+The bound of 1 on ``den`` changes no output: ``den`` is 0 only when
+epsilon is 0 and every guide sample of the window is equal, and then ``cov``
+is 0, so ``a`` is 0 whatever the table returns. The RTL therefore feeds
+``den`` to the table unbounded.
+
 The box divisions are multiplications by a rounded reciprocal:
 ``div15(v) = (v * 34953 + 2^18) >>> 19`` and
 ``div25(v) = (v * 41943 + 2^19) >>> 20``, with ``v`` signed.

@@ -52,15 +52,18 @@ module bdms_chroma
   logic [35:0]      line_3_delay;
   logic [4:0][35:0] first_lines;
   logic [4:0][35:0] first_mirrored;
-  logic [4:0][35:0] first_window;
+  logic [4:0][11:0] mirrored_guide;
+  logic [4:0][11:0] mirrored_red;
+  logic [4:0][11:0] mirrored_blue;
   logic [4:0][11:0] guide_lines;
-  logic [4:0][11:0] red_lines;
-  logic [4:0][11:0] blue_lines;
+  logic [11:0]      red_line_4;
+  logic [11:0]      blue_line_4;
 
   logic [3:0]       first_row_border;
-  logic [3:0]       first_column_border;
+  logic [3:0]       guide_border;
+  logic [3:0]       square_border;
   logic [3:0]       second_row_border;
-  logic [3:0]       second_column_border;
+  logic [3:0]       coef_border;
   logic             residual_green;
   logic             residual_red_line;
   logic             residual_row_first;
@@ -70,24 +73,26 @@ module bdms_chroma
   logic             output_green;
   logic             output_red_line;
 
-  logic [4:0][23:0] squares;
-  logic [14:0]      guide_column_new;
-  logic [14:0]      guide_column [0:4];
-  logic [26:0]      square_column [0:4];
-  logic [4:0][16:0] guide_taps;
-  logic [4:0][28:0] square_taps;
+  logic [4:0][16:0] guide_terms;
+  logic [4:0][17:0] squares_low;
+  logic [4:0][17:0] squares_high;
+  logic [20:0]      square_column_low;
+  logic [20:0]      square_column_high;
   logic [16:0]      guide_box;
   logic [28:0]      square_box;
-  logic [16:0]      sum_guide_delay [8:12];
+  logic [16:0]      sum_guide;
   logic [28:0]      sum_square;
   logic [25:0]      eps_term;
-  logic [25:0]      square_low;
-  logic [24:0]      square_high;
-  logic [33:0]      scaled_square;
-  logic [33:0]      variance;
+  logic [33:0]      guide_square_outer;
+  logic [16:0]      guide_square_middle;
+  logic [33:0]      eps_less_square;
   logic [33:0]      den;
-  logic [13:0]      recip;
-  logic [5:0]       shift;
+  logic [33:0]      den_red;
+  logic [33:0]      den_blue;
+  logic [13:0]      recip_red;
+  logic [13:0]      recip_blue;
+  logic [5:0]       shift_red;
+  logic [5:0]       shift_blue;
 
   logic [7:0]       coef_address;
   logic [127:0]     red_store_write;
@@ -161,9 +166,10 @@ module bdms_chroma
   always_ff @(posedge clk) begin
     if (advance) begin
       first_row_border <= row_border(row_delay[3] - 16'd2, settings.height);
-      first_column_border <= column_border(column_delay[8], settings.width);
       second_row_border <= row_border(row_delay[22] - 16'd4, settings.height);
-      second_column_border <= column_border(column_delay[26], settings.width);
+      guide_border <= column_border(column_delay[5], settings.width);
+      square_border <= column_border(column_delay[7], settings.width);
+      coef_border <= column_border(column_delay[24], settings.width);
       residual_green <= site_is_green(residual_centre, settings.cfa);
       residual_red_line <= line_is_red(residual_centre, settings.cfa);
       residual_row_first <= row_delay[33] - 16'd5 == 16'd0;
@@ -234,129 +240,151 @@ module bdms_chroma
     .mirrored (first_mirrored)
   );
 
-  always_ff @(posedge clk) begin
-    if (advance)
-      first_window <= first_mirrored;
-  end
-
   for (genvar line = 0; line < 5; line++) begin : g_split_lines
-    assign guide_lines[line] = first_window[line][11:0];
-    assign red_lines[line] = first_window[line][23:12];
-    assign blue_lines[line] = first_window[line][35:24];
+    assign mirrored_guide[line] = first_mirrored[line][11:0];
+    assign mirrored_red[line] = first_mirrored[line][23:12];
+    assign mirrored_blue[line] = first_mirrored[line][35:24];
   end
 
-  // guide terms
+  // window of the guide terms, the filters load their own copies
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      guide_lines <= mirrored_guide;
+      red_line_4 <= mirrored_red[4];
+      blue_line_4 <= mirrored_blue[4];
+    end
+  end
+
+  // guide terms, squares in halves of the guide
   for (genvar line = 0; line < 5; line++) begin : g_squares
     always_ff @(posedge clk) begin
-      if (advance)
-        squares[line] <= guide_lines[line] * guide_lines[line];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      guide_column_new <= 15'(guide_lines[0]) + 15'(guide_lines[1]) + 15'(guide_lines[2])
-                        + 15'(guide_lines[3]) + 15'(guide_lines[4]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      guide_column[0] <= guide_column_new;
-      square_column[0] <= 27'(squares[0]) + 27'(squares[1]) + 27'(squares[2])
-                        + 27'(squares[3]) + 27'(squares[4]);
-      for (int tap = 1; tap < 5; tap++) begin
-        guide_column[tap] <= guide_column[tap - 1];
-        square_column[tap] <= square_column[tap - 1];
+      if (advance) begin
+        squares_low[line] <= guide_lines[line] * guide_lines[line][5:0];
+        squares_high[line] <= guide_lines[line] * guide_lines[line][11:6];
       end
     end
   end
 
-  for (genvar tap = 0; tap < 5; tap++) begin : g_taps
-    assign guide_taps[tap] = 17'(guide_column[tap]);
-    assign square_taps[tap] = 29'(square_column[tap]);
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      square_column_low <= 21'(squares_low[0]) + 21'(squares_low[1]) + 21'(squares_low[2])
+                         + 21'(squares_low[3]) + 21'(squares_low[4]);
+      square_column_high <= 21'(squares_high[0]) + 21'(squares_high[1]) + 21'(squares_high[2])
+                          + 21'(squares_high[3]) + 21'(squares_high[4]);
+    end
   end
 
+  for (genvar line = 0; line < 5; line++) begin : g_guide_terms
+    assign guide_terms[line] = 17'(guide_lines[line]);
+  end
+
+  // SI is summed straight from the window, one stage ahead of the other sums
   bdms_chroma_box #(
-    .BITS (17)
+    .BITS  (17),
+    .TERMS (5)
   ) u_guide_box (
-    .taps   (guide_taps),
-    .border (first_column_border),
-    .sum    (guide_box)
+    .clk     (clk),
+    .advance (advance),
+    .terms   (guide_terms),
+    .border  (guide_border),
+    .sum     (guide_box)
   );
 
+  // the halves join in the box
   bdms_chroma_box #(
-    .BITS (29)
+    .BITS  (29),
+    .TERMS (2)
   ) u_square_box (
-    .taps   (square_taps),
-    .border (first_column_border),
-    .sum    (square_box)
+    .clk     (clk),
+    .advance (advance),
+    .terms   ({29'({square_column_high, 6'd0}), 29'(square_column_low)}),
+    .border  (square_border),
+    .sum     (square_box)
   );
 
-  // denominator, SI squared in two halves
+  // denominator, SI squared from an 8-bit high and a 9-bit low part, whose
+  // squares do not overlap
   always_ff @(posedge clk) begin
     if (advance) begin
       eps_term <= 26'({settings.eps_chroma, 9'd0}) + 26'({settings.eps_chroma, 6'd0})
                 + 26'({settings.eps_chroma, 5'd0}) + 26'({settings.eps_chroma, 4'd0})
                 + 26'(settings.eps_chroma);
-      sum_guide_delay[8] <= guide_box;
+      sum_guide <= guide_box;
       sum_square <= square_box;
-      square_low <= sum_guide_delay[8] * sum_guide_delay[8][8:0];
-      square_high <= sum_guide_delay[8] * sum_guide_delay[8][16:9];
-      scaled_square <= 34'({sum_square, 4'd0}) + 34'({sum_square, 3'd0}) + 34'(sum_square) + 34'(eps_term);
-      den <= variance == '0 ? 34'd1 : variance;
-      for (int stage = 9; stage <= 12; stage++)
-        sum_guide_delay[stage] <= sum_guide_delay[stage - 1];
+      guide_square_outer <= {16'(sum_guide[16:9] * sum_guide[16:9]), 18'(sum_guide[8:0] * sum_guide[8:0])};
+      guide_square_middle <= sum_guide[16:9] * sum_guide[8:0];
+      eps_less_square <= 34'(eps_term) - guide_square_outer - 34'({guide_square_middle, 10'd0});
     end
   end
 
-  assign variance = scaled_square - 34'(square_low) - {square_high, 9'd0};
+  // The lower bound of 1 on den is left out. den is 0 only when eps is 0 and
+  // every guide sample of the window is equal, and then cov is 0 too, so a is
+  // 0 whatever the reciprocal gives.
+  assign den = 34'({sum_square, 4'd0}) + 34'({sum_square, 3'd0}) + 34'(sum_square) + eps_less_square;
+
+  // one reciprocal for each filter, the keep attribute holds the two copies
+  (* keep *) always_ff @(posedge clk) begin
+    if (advance) begin
+      den_red <= den;
+      den_blue <= den;
+    end
+  end
 
   bdms_reciprocal #(
     .DEN_BITS (34)
-  ) u_reciprocal (
+  ) u_reciprocal_r (
     .clk     (clk),
     .advance (advance),
-    .den     (den),
-    .recip   (recip),
-    .shift   (shift)
+    .den     (den_red),
+    .recip   (recip_red),
+    .shift   (shift_red)
+  );
+
+  bdms_reciprocal #(
+    .DEN_BITS (34)
+  ) u_reciprocal_b (
+    .clk     (clk),
+    .advance (advance),
+    .den     (den_blue),
+    .recip   (recip_blue),
+    .shift   (shift_blue)
   );
 
   // red and blue filters
   bdms_chroma_filter u_gf_r (
-    .clk                  (clk),
-    .advance              (advance),
-    .guide_lines          (guide_lines),
-    .input_lines          (red_lines),
-    .first_border         (first_column_border),
-    .sum_guide            (sum_guide_delay[8]),
-    .coef_sum_guide       (sum_guide_delay[12]),
-    .recip                (recip),
-    .shift                (shift),
-    .store_write_data     (red_store_write),
-    .store_read_data      (red_store_read),
-    .second_row_border    (second_row_border),
-    .second_column_border (second_column_border),
-    .centre_guide         (centre_guide_delay[23]),
-    .q                    (q_red)
+    .clk               (clk),
+    .advance           (advance),
+    .guide_lines       (mirrored_guide),
+    .input_lines       (mirrored_red),
+    .guide_sum         (sum_guide),
+    .input_border      (guide_border),
+    .product_border    (square_border),
+    .recip             (recip_red),
+    .shift             (shift_red),
+    .store_write_data  (red_store_write),
+    .store_read_data   (red_store_read),
+    .second_row_border (second_row_border),
+    .coef_border       (coef_border),
+    .centre_guide      (centre_guide_delay[23]),
+    .q                 (q_red)
   );
 
   bdms_chroma_filter u_gf_b (
-    .clk                  (clk),
-    .advance              (advance),
-    .guide_lines          (guide_lines),
-    .input_lines          (blue_lines),
-    .first_border         (first_column_border),
-    .sum_guide            (sum_guide_delay[8]),
-    .coef_sum_guide       (sum_guide_delay[12]),
-    .recip                (recip),
-    .shift                (shift),
-    .store_write_data     (blue_store_write),
-    .store_read_data      (blue_store_read),
-    .second_row_border    (second_row_border),
-    .second_column_border (second_column_border),
-    .centre_guide         (centre_guide_delay[23]),
-    .q                    (q_blue)
+    .clk               (clk),
+    .advance           (advance),
+    .guide_lines       (mirrored_guide),
+    .input_lines       (mirrored_blue),
+    .guide_sum         (sum_guide),
+    .input_border      (guide_border),
+    .product_border    (square_border),
+    .recip             (recip_blue),
+    .shift             (shift_blue),
+    .store_write_data  (blue_store_write),
+    .store_read_data   (blue_store_read),
+    .second_row_border (second_row_border),
+    .coef_border       (coef_border),
+    .centre_guide      (centre_guide_delay[23]),
+    .q                 (q_blue)
   );
 
   // a and b stores
@@ -398,7 +426,7 @@ module bdms_chroma
   always_ff @(posedge clk) begin
     if (advance) begin
       centre_guide_delay[1] <= guide_lines[4];
-      centre_mosaic_delay[1] <= line_is_red(line_4_centre, settings.cfa) ? red_lines[4] : blue_lines[4];
+      centre_mosaic_delay[1] <= line_is_red(line_4_centre, settings.cfa) ? red_line_4 : blue_line_4;
       for (int stage = 2; stage <= 26; stage++) begin
         centre_guide_delay[stage] <= centre_guide_delay[stage - 1];
         centre_mosaic_delay[stage] <= centre_mosaic_delay[stage - 1];

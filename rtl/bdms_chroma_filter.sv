@@ -4,36 +4,43 @@ module bdms_chroma_filter (
 
   input  logic [4:0][11:0]  guide_lines,
   input  logic [4:0][11:0]  input_lines,
-  input  logic [3:0]        first_border,
-  input  logic [16:0]       sum_guide,
-  input  logic [16:0]       coef_sum_guide,
+  input  logic [16:0]       guide_sum,
+  input  logic [3:0]        input_border,
+  input  logic [3:0]        product_border,
   input  logic [13:0]       recip,
   input  logic [5:0]        shift,
 
   output logic [127:0]      store_write_data,
   input  logic [127:0]      store_read_data,
   input  logic [3:0]        second_row_border,
-  input  logic [3:0]        second_column_border,
+  input  logic [3:0]        coef_border,
   input  logic [11:0]       centre_guide,
 
   output logic [11:0]       q
 );
 
-  logic [4:0][23:0] products;
-  logic [14:0]      input_column_new;
-  logic [14:0]      input_column [0:4];
-  logic [26:0]      product_column [0:4];
-  logic [4:0][16:0] input_taps;
-  logic [4:0][28:0] product_taps;
+  logic [4:0][11:0] window_guide;
+  logic [4:0][11:0] window_input;
+  logic [4:0][15:0] products_low;
+  logic [4:0][15:0] products_middle;
+  logic [4:0][15:0] products_high;
+  logic [4:0][16:0] input_terms;
+  logic [18:0]      product_column_low;
+  logic [18:0]      product_column_middle;
+  logic [18:0]      product_column_high;
   logic [16:0]      input_box;
   logic [28:0]      product_box;
 
-  logic [16:0]      sum_input_delay [8:12];
+  logic [16:0]      sum_input_delay [7:12];
+  logic [16:0]      sum_guide;
+  logic [16:0]      sum_guide_delay [9:12];
   logic [28:0]      sum_product;
-  logic [25:0]      cross_low;
-  logic [24:0]      cross_high;
+  logic [33:0]      cross_outer;
+  logic [16:0]      cross_middle_low;
+  logic [16:0]      cross_middle_high;
   logic [33:0]      scaled_product;
-  logic [34:0]      covariance_delay [10:12];
+  logic [33:0]      cross_product;
+  logic [34:0]      covariance_delay [11:12];
 
   logic [14:0]      a;
   logic [15:0]      b;
@@ -50,81 +57,91 @@ module bdms_chroma_filter (
   logic [4:0][30:0] coef_lines;
   logic [4:0][30:0] coef_mirrored;
   logic [4:0][30:0] coef_window;
-  logic [17:0]      a_column [0:4];
-  logic [18:0]      b_column [0:4];
-  logic [4:0][17:0] a_lines;
-  logic [4:0][18:0] b_lines;
-  logic [17:0]      a_column_new;
-  logic [18:0]      b_column_new;
-  logic [4:0][19:0] a_taps;
-  logic [4:0][20:0] b_taps;
+  logic [4:0][19:0] a_lines;
+  logic [4:0][20:0] b_lines;
   logic [19:0]      a_box;
   logic [20:0]      b_box;
   logic [19:0]      sum_a;
   logic [20:0]      sum_b;
 
-  // products of guide and input
+  // Each filter loads its own copy of the window and of SI, so that the
+  // multipliers see no fanout from the other filter. The keep attribute stops
+  // synthesis from merging the copies.
+  (* keep *) always_ff @(posedge clk) begin
+    if (advance) begin
+      window_guide <= guide_lines;
+      window_input <= input_lines;
+      sum_guide <= guide_sum;
+    end
+  end
+
+  // products of guide and input, in thirds of the input
   for (genvar line = 0; line < 5; line++) begin : g_products
     always_ff @(posedge clk) begin
-      if (advance)
-        products[line] <= guide_lines[line] * input_lines[line];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      input_column_new <= 15'(input_lines[0]) + 15'(input_lines[1]) + 15'(input_lines[2])
-                        + 15'(input_lines[3]) + 15'(input_lines[4]);
-    end
-  end
-
-  // column sums and taps
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      input_column[0] <= input_column_new;
-      product_column[0] <= 27'(products[0]) + 27'(products[1]) + 27'(products[2])
-                         + 27'(products[3]) + 27'(products[4]);
-      for (int tap = 1; tap < 5; tap++) begin
-        input_column[tap] <= input_column[tap - 1];
-        product_column[tap] <= product_column[tap - 1];
+      if (advance) begin
+        products_low[line] <= window_guide[line] * window_input[line][3:0];
+        products_middle[line] <= window_guide[line] * window_input[line][7:4];
+        products_high[line] <= window_guide[line] * window_input[line][11:8];
       end
     end
   end
 
-  for (genvar tap = 0; tap < 5; tap++) begin : g_taps
-    assign input_taps[tap] = 17'(input_column[tap]);
-    assign product_taps[tap] = 29'(product_column[tap]);
+  // column sums, the thirds join in the box
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      product_column_low <= 19'(products_low[0]) + 19'(products_low[1]) + 19'(products_low[2])
+                          + 19'(products_low[3]) + 19'(products_low[4]);
+      product_column_middle <= 19'(products_middle[0]) + 19'(products_middle[1]) + 19'(products_middle[2])
+                             + 19'(products_middle[3]) + 19'(products_middle[4]);
+      product_column_high <= 19'(products_high[0]) + 19'(products_high[1]) + 19'(products_high[2])
+                           + 19'(products_high[3]) + 19'(products_high[4]);
+    end
+  end
+
+  for (genvar line = 0; line < 5; line++) begin : g_input_terms
+    assign input_terms[line] = 17'(window_input[line]);
   end
 
   bdms_chroma_box #(
-    .BITS (17)
+    .BITS  (17),
+    .TERMS (5)
   ) u_input_box (
-    .taps   (input_taps),
-    .border (first_border),
-    .sum    (input_box)
+    .clk     (clk),
+    .advance (advance),
+    .terms   (input_terms),
+    .border  (input_border),
+    .sum     (input_box)
   );
 
   bdms_chroma_box #(
-    .BITS (29)
+    .BITS  (29),
+    .TERMS (3)
   ) u_product_box (
-    .taps   (product_taps),
-    .border (first_border),
-    .sum    (product_box)
+    .clk     (clk),
+    .advance (advance),
+    .terms   ({29'({product_column_high, 8'd0}), 29'({product_column_middle, 4'd0}), 29'(product_column_low)}),
+    .border  (product_border),
+    .sum     (product_box)
   );
 
-  // covariance, SI times Sp in two halves
+  // covariance, SI times Sp from 8-bit high and 9-bit low parts, whose high
+  // and low products do not overlap
   always_ff @(posedge clk) begin
     if (advance) begin
-      sum_input_delay[8] <= input_box;
+      sum_input_delay[7] <= input_box;
       sum_product <= product_box;
-      cross_low <= sum_guide * sum_input_delay[8][8:0];
-      cross_high <= sum_guide * sum_input_delay[8][16:9];
+      cross_outer <= {16'(sum_guide[16:9] * sum_input_delay[8][16:9]), 18'(sum_guide[8:0] * sum_input_delay[8][8:0])};
+      cross_middle_low <= sum_guide[8:0] * sum_input_delay[8][16:9];
+      cross_middle_high <= sum_guide[16:9] * sum_input_delay[8][8:0];
       scaled_product <= 34'({sum_product, 4'd0}) + 34'({sum_product, 3'd0}) + 34'(sum_product);
-      covariance_delay[10] <= {1'b0, scaled_product} - 35'(cross_low) - {1'b0, cross_high, 9'd0};
-      covariance_delay[11] <= covariance_delay[10];
+      cross_product <= cross_outer + 34'({cross_middle_low, 9'd0}) + 34'({cross_middle_high, 9'd0});
+      covariance_delay[11] <= {1'b0, scaled_product} - {1'b0, cross_product};
       covariance_delay[12] <= covariance_delay[11];
-      for (int stage = 9; stage <= 12; stage++)
+      sum_guide_delay[9] <= sum_guide;
+      for (int stage = 8; stage <= 12; stage++)
         sum_input_delay[stage] <= sum_input_delay[stage - 1];
+      for (int stage = 10; stage <= 12; stage++)
+        sum_guide_delay[stage] <= sum_guide_delay[stage - 1];
     end
   end
 
@@ -138,7 +155,7 @@ module bdms_chroma_filter (
     .cov       (covariance_delay[12]),
     .recip     (recip),
     .shift     (shift),
-    .sum_guide (coef_sum_guide),
+    .sum_guide (sum_guide_delay[12]),
     .sum_input (sum_input_delay[12]),
     .a         (a),
     .b         (b)
@@ -178,46 +195,37 @@ module bdms_chroma_filter (
     .mirrored (coef_mirrored)
   );
 
-  // column sums of a and b
+  // sums of a and b, sign extended
   for (genvar line = 0; line < 5; line++) begin : g_extend_lines
-    assign a_lines[line] = {{3{coef_window[line][14]}}, coef_window[line][14:0]};
-    assign b_lines[line] = {{3{coef_window[line][30]}}, coef_window[line][30:15]};
+    assign a_lines[line] = {{5{coef_window[line][14]}}, coef_window[line][14:0]};
+    assign b_lines[line] = {{5{coef_window[line][30]}}, coef_window[line][30:15]};
   end
-
-  assign a_column_new = a_lines[0] + a_lines[1] + a_lines[2] + a_lines[3] + a_lines[4];
-  assign b_column_new = b_lines[0] + b_lines[1] + b_lines[2] + b_lines[3] + b_lines[4];
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance)
       coef_window <= coef_mirrored;
-      a_column[0] <= a_column_new;
-      b_column[0] <= b_column_new;
-      for (int tap = 1; tap < 5; tap++) begin
-        a_column[tap] <= a_column[tap - 1];
-        b_column[tap] <= b_column[tap - 1];
-      end
-    end
-  end
-
-  for (genvar tap = 0; tap < 5; tap++) begin : g_extend_taps
-    assign a_taps[tap] = {{2{a_column[tap][17]}}, a_column[tap]};
-    assign b_taps[tap] = {{2{b_column[tap][18]}}, b_column[tap]};
   end
 
   bdms_chroma_box #(
-    .BITS (20)
+    .BITS  (20),
+    .TERMS (5)
   ) u_a_box (
-    .taps   (a_taps),
-    .border (second_column_border),
-    .sum    (a_box)
+    .clk     (clk),
+    .advance (advance),
+    .terms   (a_lines),
+    .border  (coef_border),
+    .sum     (a_box)
   );
 
   bdms_chroma_box #(
-    .BITS (21)
+    .BITS  (21),
+    .TERMS (5)
   ) u_b_box (
-    .taps   (b_taps),
-    .border (second_column_border),
-    .sum    (b_box)
+    .clk     (clk),
+    .advance (advance),
+    .terms   (b_lines),
+    .border  (coef_border),
+    .sum     (b_box)
   );
 
   always_ff @(posedge clk) begin

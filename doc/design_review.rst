@@ -82,7 +82,7 @@ records in runs/.
      - Squarers for the guide terms, shared chroma guide terms, the first
        synthesis counted per unit.
      - first synthesis, run record in runs/
-     - 143,689 cells at RECIP_ENTRIES = 256, planned size corrected (Size)
+     - 143,495 cells at RECIP_ENTRIES = 256 (run 04), planned size corrected (Size)
    * - R9
      - serious
      - A stage has about 650 ps of library delay at SS, not 800 ps.

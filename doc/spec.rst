@@ -647,12 +647,13 @@ Size
 ----
 
 The specification plans about 46,000 placed cells for the base revision. The
-first synthesis of the full RTL, with hierarchy kept, gives 145,506 cells at
-``RECIP_ENTRIES`` = 512 (run 1 in runs/). ``RECIP_ENTRIES`` is therefore
-set to 256, its smallest legal value, which gives 143,689 cells. The planned
-size is corrected to this count. About a quarter of the cells are
-flip-flops and the inverters on their outputs, because every flip-flop of
-the kit that has a scan twin has only an inverted output.
+first synthesis of the full RTL, with hierarchy kept, gave 145,506 cells at
+``RECIP_ENTRIES`` = 512 (run 01 in runs/). ``RECIP_ENTRIES`` is therefore
+set to 256, its smallest legal value, and the planned size is corrected to
+the count below, from the synthesis of run 04 after the stage cuts were
+redrawn for timing. About a third of the cells are flip-flops and the
+inverters on their outputs, because every flip-flop of the kit that has a
+scan twin has only an inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -663,29 +664,29 @@ the kit that has a scan twin has only an inverted output.
      - buffers
      - clock gates
    * - ``u_chroma``
-     - 68,392
-     - 7,324
-     - 3,207
-     - 9
+     - 68,507
+     - 8,964
+     - 3,369
+     - 20
    * - ``u_gf_v``
-     - 35,334
-     - 4,744
-     - 2,291
+     - 34,542
+     - 5,096
+     - 1,919
      - 8
    * - ``u_gf_h``
-     - 32,011
-     - 4,286
-     - 2,008
+     - 32,429
+     - 4,640
+     - 2,088
      - 7
    * - ``u_green``
-     - 1,785
+     - 1,784
      - 470
-     - 116
+     - 115
      - 2
    * - ``u_chroma_prep``
-     - 1,629
+     - 1,591
      - 347
-     - 120
+     - 113
      - 2
    * - ``u_config``
      - 1,255
@@ -698,25 +699,27 @@ the kit that has a scan twin has only an inverted output.
      - 34
      - 1
    * - ``u_tentative``
-     - 964
+     - 995
      - 162
-     - 51
+     - 53
      - 1
    * - ``u_input``, ``u_output``, ``u_flow``, ``u_reset_sync`` and top
-     - 1,271
-     - 176
-     - 112
+     - 1,344
+     - 177
+     - 117
      - 3
-   * - total, ``RECIP_ENTRIES`` = 256
-     - 143,689
-     - 18,160
-     - 8,169
-     - 33
+   * - total
+     - 143,495
+     - 20,507
+     - 8,038
+     - 44
 
 The plan's estimate of 61,000 cells counted the operators alone. The count
 above adds the pipeline registers that cut every multiplier and wide sum to
 the 650 ps stage, the realignment registers of the chained line memories,
-and the position that travels with each stream.
+and the position that travels with each stream. Without buffers the
+synthesized netlist has 135,457 cells, within the ceiling of 1.5 times the
+92,000 cells of the sign-off limits.
 
 Floorplan
 ---------

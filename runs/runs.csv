@@ -2,3 +2,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 01,b172707,placement,-67.5,-10055,,0,,145506,293.166x209.520,50.98,first synthesis at RECIP_ENTRIES 512; flow scripts then uncommitted
 02,90b557f,placement,-94.4,-12750,,0,,143689,292.302x208.710,51.11,RECIP_ENTRIES 256; 23.4% SLVT as placed; early sign-off passes
 03,5ae0f2d,placement,-130.9,-7808,,,,,292.302x208.710,,green units restructured; worst green path -22.9; chroma before its fix
+04,6cdbe77,placement,-35.9,-919,,0,,143495,295.164x210.870,51.08,both timing fixes; 21.6% SLVT as placed; early sign-off passes

@@ -4,7 +4,7 @@ CONFIG := signoff/bergelmir_dms.toml
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all cases test-model check-cases bench mutants ci signoff clean
+.PHONY: all cases test-model check-cases bench mutants reset-xcheck reset-xcheck-test ci signoff signoff-run clean
 
 all: bench
 
@@ -26,8 +26,28 @@ bench: cases
 mutants: cases
 	signoff run $(CONFIG) --only mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
+# four-state reset simulation in Icarus, and its check on a broken copy
+reset-xcheck:
+	scripts/reset_xcheck/run.sh $(BUILD)/reset_xcheck
+
+reset-xcheck-test:
+	BUILD=$(BUILD) tests/flow/reset_xcheck_fails.sh
+
 # continuous integration
-ci: test-model check-cases bench mutants early check-floorplan check-floorplan-test
+ci: test-model check-cases bench mutants reset-xcheck reset-xcheck-test early check-floorplan check-floorplan-test
+
+# full sign-off from a clean checkout: the flow to GDS, the sign-off tool and
+# the project's own checks. every part runs even when one before it fails.
+# RECORD=--record renews runs/signoff.csv.
+signoff: finish
+	@failed=""; \
+	for target in signoff-run scan-shift reset-xcheck check-final clock-report; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-run: cases
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -53,6 +53,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         lappend taps $inst
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+        continue
     } else {
         lappend cells $inst
     }

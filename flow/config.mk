@@ -7,7 +7,6 @@ DESIGN_JSON ?= design.json
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 export SDC_FILE      = constraints/func.sdc
-export FLOW_SDC_FILE = constraints/func.sdc
 
 # macros
 MACRO_NAMES = fakeram_256x64 fakeram7_256x32
@@ -58,11 +57,9 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_swap.tcl
 export RESET_SYNC_INSTANCE   = u_reset_sync
 export SCAN_CHAIN_COUNT      = 16
 
-# clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
-
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree, routing and finishing
+include flow/config_route.mk

@@ -17,6 +17,12 @@ SYNTH_INPUTS       = $(FLOW_COMMON_INPUTS) $(DESIGN_JSON) $(FLOW_RTL) flow/synth
 FLOORPLAN_INPUTS   = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc doc/interface.rst \
 	flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS       = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/scan_swap.tcl
+ROUTE_COMMON_INPUTS = $(FLOW_COMMON_INPUTS) flow/config_route.mk
+CTS_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
+	flow/pre_cts.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/early_clock.tcl constraints/flow.sdc constraints/func.sdc
+GRT_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
+FINISH_INPUTS      = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 
 # a stage runs again only when the digest of its inputs and settings differs
 # from the one recorded after its last run, so a new date alone changes nothing
@@ -30,7 +36,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-test report-place
+.PHONY: synth floorplan place cts grt route finish early check-final clock-report check-floorplan check-floorplan-test report-place
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -40,6 +46,18 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-place)
+
+cts: place
+	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts)
+
+grt: cts
+	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-grt)
+
+route: grt
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+finish: route
+	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
 
 early: place
 	signoff run signoff/bergelmir_dms.toml -D design_json=$(DESIGN_JSON) --early $(FLOW_RESULTS)/3_place.odb \
@@ -54,6 +72,18 @@ check-floorplan: $(FLOW_BUILD)/settings.txt
 	CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_SYNTHESIS=$(FLOW_RESULTS)/1_synth.odb \
 	CHECK_SETTINGS=$(FLOW_BUILD)/settings.txt INTERFACE_TABLE=doc/interface.rst \
 		openroad -no_init -no_splash -threads 8 -exit flow/check_floorplan.tcl
+
+# the same targets held on the final layout
+check-final: finish $(FLOW_BUILD)/settings.txt
+	CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_SYNTHESIS=$(FLOW_RESULTS)/1_synth.odb \
+	CHECK_SETTINGS=$(FLOW_BUILD)/settings.txt INTERFACE_TABLE=doc/interface.rst \
+		openroad -no_init -no_splash -threads 8 -exit flow/check_floorplan.tcl
+
+# clock arrivals, one corner in each session
+CLOCK_STAGE ?= 6_final
+clock-report:
+	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CLOCK_STAGE=$(CLOCK_STAGE) CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CLOCK_STAGE=$(CLOCK_STAGE) CORNERS=fast
 
 check-floorplan-test: $(FLOW_BUILD)/settings.txt
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(FLOW_RESULTS) tests/flow/check_floorplan_fails.sh

@@ -19,8 +19,8 @@ module bdms_coefficient
   localparam int HALF_BITS = RECIP_BITS / 2;
   localparam int HALF_PRODUCT_BITS = COV_BITS + HALF_BITS + 1;
   localparam int PRODUCT_BITS = COV_BITS + RECIP_BITS + 1;
-  localparam int LOW_BITS = 8;
-  localparam int HIGH_BITS = SUM_BITS - LOW_BITS;
+  localparam int PIECE_BITS = 6;
+  localparam int TOP_BITS = SUM_BITS - 2 * PIECE_BITS;
   localparam int GUIDE_PRODUCT_BITS = SUM_BITS + 16;
   localparam int VALUE_BITS = SUM_BITS + 4;
 
@@ -63,8 +63,9 @@ module bdms_coefficient
   logic signed [14:0]   a_3;
   logic                 above_3;
   logic                 below_3;
-  logic signed [LOW_BITS+15:0]  guide_low_3;
-  logic signed [HIGH_BITS+15:0] guide_high_3;
+  logic signed [PIECE_BITS+15:0] guide_low_3;
+  logic signed [PIECE_BITS+15:0] guide_middle_3;
+  logic signed [TOP_BITS+15:0]   guide_top_3;
   logic [SUM_BITS-1:0]  guide_3;
   logic [SUM_BITS-1:0]  input_3;
 
@@ -84,21 +85,25 @@ module bdms_coefficient
       end
       above_3 <= above;
       below_3 <= below;
-      guide_low_3 <= $signed(scaled[14:0]) * $signed({1'b0, guide_2[LOW_BITS-1:0]});
-      guide_high_3 <= $signed(scaled[14:0]) * $signed({1'b0, guide_2[SUM_BITS-1:LOW_BITS]});
+      guide_low_3 <= $signed(scaled[14:0]) * $signed({1'b0, guide_2[PIECE_BITS-1:0]});
+      guide_middle_3 <= $signed(scaled[14:0]) * $signed({1'b0, guide_2[2*PIECE_BITS-1:PIECE_BITS]});
+      guide_top_3 <= $signed(scaled[14:0]) * $signed({1'b0, guide_2[SUM_BITS-1:2*PIECE_BITS]});
       guide_3 <= guide_2;
       input_3 <= input_2;
     end
   end
 
-  // v = Sp - ((a*SI) >>> 12)
+  // (a*SI) >>> 12, subtracted from Sp in the divide stage
   logic signed [GUIDE_PRODUCT_BITS-1:0] guide_product;
   logic signed [GUIDE_PRODUCT_BITS-1:0] guide_saturated;
-  logic signed [VALUE_BITS-1:0]         value_4;
+  logic signed [VALUE_BITS-1:0]         guide_term_4;
+  logic [SUM_BITS-1:0]                  input_4;
   logic signed [14:0]                   a_4;
 
   always_comb begin
-    guide_product = (GUIDE_PRODUCT_BITS'(guide_high_3) <<< LOW_BITS) + GUIDE_PRODUCT_BITS'(guide_low_3);
+    guide_product = (GUIDE_PRODUCT_BITS'(guide_top_3) <<< (2 * PIECE_BITS))
+                  + (GUIDE_PRODUCT_BITS'(guide_middle_3) <<< PIECE_BITS)
+                  + GUIDE_PRODUCT_BITS'(guide_low_3);
     if (above_3) begin
       guide_saturated = (GUIDE_PRODUCT_BITS'(guide_3) <<< 14) - GUIDE_PRODUCT_BITS'(guide_3);
     end
@@ -112,20 +117,24 @@ module bdms_coefficient
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      value_4 <= VALUE_BITS'($signed({1'b0, input_3})) - VALUE_BITS'(guide_saturated >>> 12);
+      guide_term_4 <= VALUE_BITS'(guide_saturated >>> 12);
+      input_4 <= input_3;
       a_4 <= a_3;
     end
   end
 
-  // b = divN(v)
-  logic signed [15:0] quotient;
+  // b = divN(Sp - a*SI)
+  logic signed [VALUE_BITS-1:0] value;
+  logic signed [15:0]           quotient;
+
+  assign value = VALUE_BITS'($signed({1'b0, input_4})) - guide_term_4;
 
   bdms_gf_divide #(
     .VALUE_BITS(VALUE_BITS),
     .QUOTIENT_BITS(16),
     .N(N)
   ) u_divide (
-    .value(value_4),
+    .value(value),
     .quotient(quotient)
   );
 

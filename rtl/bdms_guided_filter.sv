@@ -244,6 +244,19 @@ module bdms_guided_filter
     end
   end
 
+  // 15 eps enters the square sum at its first stage, so that the variance
+  // term 15 * (SII + 15 eps) carries the 225 eps of the denominator. The sum
+  // stays within 28 bits, since 15 * 4095^2 + 15 * 65535 is below 2^28.
+  logic [15:0] eps_green;
+  logic [19:0] epsilon_scaled;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      eps_green <= settings.eps_green;
+      epsilon_scaled <= (20'(eps_green) << 4) - 20'(eps_green);
+    end
+  end
+
   // first pass box sums
   // The columns of a window pass column_7 on five consecutive advances, from
   // the left tap to the right, while its centre moves from stage 5 to stage 9.
@@ -291,7 +304,7 @@ module bdms_guided_filter
         if (advance) begin
           box_guide[6] <= guide_term;
           box_input[6] <= input_term;
-          box_square[6] <= square_term;
+          box_square[6] <= square_term + 28'(epsilon_scaled);
           box_cross[6] <= cross_term;
         end
       end
@@ -319,8 +332,6 @@ module bdms_guided_filter
 
   // covariance and variance terms, SI*Sp in nibbles of Sp and
   // SI*SI = {SIh*SIh, SIl*SIl} + (SIh*SIl << 9) in bytes of SI
-  logic [15:0]      eps_green_9;
-  logic [23:0]      epsilon_10;
   logic [31:0]      cross_11;
   logic [31:0]      square_11;
   logic [3:0][19:0] guide_input_11;
@@ -331,15 +342,8 @@ module bdms_guided_filter
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      eps_green_9 <= settings.eps_green;
-      epsilon_10 <= eps_green_9 * 8'd225;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
       cross_11 <= (32'(box_cross[10]) << 4) - 32'(box_cross[10]);
-      square_11 <= (32'(box_square[10]) << 4) - 32'(box_square[10]) + 32'(epsilon_10);
+      square_11 <= (32'(box_square[10]) << 4) - 32'(box_square[10]);
       for (int nibble = 0; nibble < 4; nibble++) begin
         guide_input_11[nibble] <= box_guide[10] * box_input[10][4*nibble +: 4];
       end

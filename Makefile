@@ -4,7 +4,7 @@ CONFIG := signoff/bergelmir_dms.toml
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all cases test-model check-cases bench mutants reset-xcheck reset-xcheck-test ci signoff signoff-run clean
+.PHONY: all cases test-model check-cases bench mutants reset-xcheck reset-xcheck-test scan-shift scan-shift-test ci signoff signoff-run clean
 
 all: bench
 
@@ -32,6 +32,14 @@ reset-xcheck:
 
 reset-xcheck-test:
 	BUILD=$(BUILD) tests/flow/reset_xcheck_fails.sh
+
+# shift through every scan chain of the final netlist, and the check of that
+# run on broken copies (about ten minutes, outside continuous integration)
+scan-shift: finish
+	scripts/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v $(BUILD)/scan_shift
+
+scan-shift-test: finish
+	FLOW_RESULTS=$(FLOW_RESULTS) tests/flow/scan_shift_fails.sh $(FLOW_RESULTS)/6_final.v $(BUILD)/scan_shift_test
 
 # continuous integration
 ci: test-model check-cases bench mutants reset-xcheck reset-xcheck-test early check-floorplan check-floorplan-test

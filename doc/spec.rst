@@ -636,8 +636,20 @@ advance enable, and synthesis maps each such enable to an integrated clock
 gate (ICG) whose test enable is ``scan_en``. All flip-flops except the reset
 synchronizer's become ``SDFH`` scan flops in sixteen chains of equal length.
 
-The clock tree starts from ``clk`` at the south centre, with a trunk to the
-four unit regions, and the SRAM clock pins join the register tree. At the
+The clock tree starts from ``clk`` at the south centre. Synthesis gives one
+clock gate to each enable, with up to 2,858 registers behind it, so the flow
+clones every gate into one gate for each group of at most 32 registers that
+lie together, placed among them, and the tree builder then builds the trunk
+to the gates and a short branch below each gate. The registers that drive
+gate enables are clocked from the nets that clock the gates, because a gate
+is clocked ahead of the registers behind it. The SRAM clock pins are kept out
+of the tree builder, which would put them on a tree of their own, and each
+is driven by a twin of the nearest leaf buffer of the ungated register tree.
+The scan chains are stitched by location after the tree is planned: each
+chain covers one vertical strip of the core, south along its west half and
+back north along its east half, with the registers of one clock gate kept
+together so that a chain crosses between branches of the tree as seldom as
+possible. At the
 slow corner a stage has about 650 ps of library delay: 889 ps less 25 ps of
 uncertainty, about 120 ps of ``SDFH`` clock-to-output, 30 ps of setup and
 15 ps of derate on the unshared clock path, then divided by 1.05 for OCV.

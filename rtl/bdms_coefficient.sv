@@ -93,48 +93,52 @@ module bdms_coefficient
     end
   end
 
-  // (a*SI) >>> 12, subtracted from Sp in the divide stage
-  logic signed [GUIDE_PRODUCT_BITS-1:0] guide_product;
-  logic signed [GUIDE_PRODUCT_BITS-1:0] guide_saturated;
-  logic signed [VALUE_BITS-1:0]         guide_term_4;
-  logic [SUM_BITS-1:0]                  input_4;
-  logic signed [14:0]                   a_4;
+  // v = Sp - ((a*SI) >>> 12), as Sp - floor(a*SI / 4096) =
+  // floor((4096 Sp + 4095 - a*SI) / 4096), which puts the three pieces of
+  // a*SI and Sp into one carry-save sum. A clamped a gives a*SI directly.
+  localparam int WIDE_BITS = GUIDE_PRODUCT_BITS + 2;
 
-  always_comb begin
-    guide_product = (GUIDE_PRODUCT_BITS'(guide_top_3) <<< (2 * PIECE_BITS))
-                  + (GUIDE_PRODUCT_BITS'(guide_middle_3) <<< PIECE_BITS)
-                  + GUIDE_PRODUCT_BITS'(guide_low_3);
-    if (above_3) begin
-      guide_saturated = (GUIDE_PRODUCT_BITS'(guide_3) <<< 14) - GUIDE_PRODUCT_BITS'(guide_3);
-    end
-    else if (below_3) begin
-      guide_saturated = -(GUIDE_PRODUCT_BITS'(guide_3) <<< 14);
-    end
-    else begin
-      guide_saturated = guide_product;
-    end
-  end
+  logic signed [WIDE_BITS-1:0] input_wide;
+  logic signed [WIDE_BITS-1:0] guide_wide;
+  logic signed [WIDE_BITS-1:0] value_wide;
+  logic signed [WIDE_BITS-1:0] value_above;
+  logic signed [VALUE_BITS-1:0] value_below;
+  logic signed [VALUE_BITS-1:0] value_4;
+  logic signed [14:0]           a_4;
+
+  assign input_wide = WIDE_BITS'({1'b0, input_3, 12'hfff});
+  assign guide_wide = WIDE_BITS'({1'b0, guide_3});
+  assign value_wide = input_wide
+                    - (WIDE_BITS'(guide_top_3) <<< (2 * PIECE_BITS))
+                    - (WIDE_BITS'(guide_middle_3) <<< PIECE_BITS)
+                    - WIDE_BITS'(guide_low_3);
+  assign value_above = input_wide - (guide_wide <<< 14) + guide_wide;
+  assign value_below = VALUE_BITS'($signed({1'b0, input_3})) + (VALUE_BITS'(guide_3) <<< 2);
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      guide_term_4 <= VALUE_BITS'(guide_saturated >>> 12);
-      input_4 <= input_3;
+      if (above_3) begin
+        value_4 <= VALUE_BITS'(value_above >>> 12);
+      end
+      else if (below_3) begin
+        value_4 <= value_below;
+      end
+      else begin
+        value_4 <= VALUE_BITS'(value_wide >>> 12);
+      end
       a_4 <= a_3;
     end
   end
 
-  // b = divN(Sp - a*SI)
-  logic signed [VALUE_BITS-1:0] value;
-  logic signed [15:0]           quotient;
-
-  assign value = VALUE_BITS'($signed({1'b0, input_4})) - guide_term_4;
+  // b = divN(v)
+  logic signed [15:0] quotient;
 
   bdms_gf_divide #(
     .VALUE_BITS(VALUE_BITS),
     .QUOTIENT_BITS(16),
     .N(N)
   ) u_divide (
-    .value(value),
+    .value(value_4),
     .quotient(quotient)
   );
 

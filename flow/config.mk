@@ -38,6 +38,10 @@ export CLOCK_GATE_CELL         = ICGx2_ASAP7_75t_L
 # floorplan
 export FLOORPLAN_UTILIZATION = 51
 export FLOORPLAN_ASPECT      = 1.4
+# the core that flow/outline.tcl gave the frozen base netlist (run 06), kept
+# for every later netlist
+export CORE_WIDTH_UM         = 295.488
+export CORE_HEIGHT_UM        = 211.140
 export CORE_MARGIN_UM        = 2.16
 export PRE_FLOORPLAN_TCL     = flow/outline.tcl
 export IO_CONSTRAINTS        = flow/pins.tcl

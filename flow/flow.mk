@@ -8,7 +8,11 @@ FLOW_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 is barred because it has no scan twin.
-FLOW_SETTINGS = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=8 \
+# detailed routing is most of the run and has the machine to itself, so it
+# gets more threads. the count is fixed, since the router's result depends
+# on it.
+FLOW_CORES ?= 8
+FLOW_SETTINGS = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
 
@@ -36,7 +40,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish early check-final clock-report check-floorplan check-floorplan-test report-place
+.PHONY: synth floorplan place cts grt route finish early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -53,6 +57,7 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-grt)
 
+route: private FLOW_CORES = 12
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
@@ -88,8 +93,13 @@ clock-report:
 check-floorplan-test: $(FLOW_BUILD)/settings.txt
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(FLOW_RESULTS) tests/flow/check_floorplan_fails.sh
 
+# picture of a saved stage, cells coloured by unit
+IMAGE_STAGE ?= 6_final
+layout-image:
+	IMAGE_DATABASE=$(FLOW_RESULTS)/$(IMAGE_STAGE).odb IMAGE_SHAPES=$(FLOW_BUILD)/$(IMAGE_STAGE)_shapes.txt \
+		openroad -no_init -no_splash -exit flow/layout_shapes.tcl
+	klayout -zz -r flow/layout_image.py -rd shapes=$(FLOW_BUILD)/$(IMAGE_STAGE)_shapes.txt -rd image=$(FLOW_BUILD)/$(IMAGE_STAGE).png
+
 report-place: place
 	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report CORNERS=
-	IMAGE_DATABASE=$(FLOW_RESULTS)/3_place.odb IMAGE_SHAPES=$(FLOW_BUILD)/placed_shapes.txt \
-		openroad -no_init -no_splash -exit flow/layout_shapes.tcl
-	klayout -zz -r flow/layout_image.py -rd shapes=$(FLOW_BUILD)/placed_shapes.txt -rd image=$(FLOW_BUILD)/placed.png
+	$(MAKE) --no-print-directory layout-image IMAGE_STAGE=3_place

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         puts $file "macro [box_um [$inst getBBox] $dbu]"
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match DECAP* [$master getName]]} {
         set unit [lindex [split [string map {. /} [$inst getName]] /] 0]
         puts $file "$unit [box_um [$inst getBBox] $dbu]"
     }

@@ -44,6 +44,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # rows and sites
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round($width / $site_width) * $site_width}]
+utl::report [format "outline: %.3f x %.3f um at the target utilization" $width $height]
+
+# the frozen outline takes the place of the computed one
+if {[info exists ::env(CORE_WIDTH_UM)] && [info exists ::env(CORE_HEIGHT_UM)]} {
+    set width $::env(CORE_WIDTH_UM)
+    set height $::env(CORE_HEIGHT_UM)
+}
 set margin $::env(CORE_MARGIN_UM)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]

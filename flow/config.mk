@@ -40,7 +40,7 @@ export FLOORPLAN_UTILIZATION = 51
 export FLOORPLAN_ASPECT      = 1.4
 # the core that flow/outline.tcl gave the frozen base netlist (run 06), kept
 # for every later netlist
-export CORE_WIDTH_UM         = 295.488
+export CORE_WIDTH_UM         = 295.542
 export CORE_HEIGHT_UM        = 211.140
 export CORE_MARGIN_UM        = 2.16
 export PRE_FLOORPLAN_TCL     = flow/outline.tcl

@@ -662,10 +662,10 @@ The specification plans about 46,000 placed cells for the base revision. The
 first synthesis of the full RTL, with hierarchy kept, gave 145,506 cells at
 ``RECIP_ENTRIES`` = 512 (run 01 in runs/). ``RECIP_ENTRIES`` is therefore
 set to 256, its smallest legal value, and the planned size is corrected to
-the count below, from the synthesis of run 04 after the stage cuts were
-redrawn for timing. About a third of the cells are flip-flops and the
-inverters on their outputs, because every flip-flop of the kit that has a
-scan twin has only an inverted output.
+the count below, from the synthesis of the frozen RTL (run 06). About a
+third of the cells are flip-flops and the inverters on their outputs,
+because every flip-flop of the kit that has a scan twin has only an
+inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -676,19 +676,19 @@ scan twin has only an inverted output.
      - buffers
      - clock gates
    * - ``u_chroma``
-     - 68,507
-     - 8,964
-     - 3,369
+     - 68,871
+     - 9,000
+     - 3,367
      - 20
    * - ``u_gf_v``
-     - 34,542
-     - 5,096
-     - 1,919
+     - 34,676
+     - 5,109
+     - 1,881
      - 8
    * - ``u_gf_h``
-     - 32,429
-     - 4,640
-     - 2,088
+     - 32,556
+     - 4,655
+     - 2,068
      - 7
    * - ``u_green``
      - 1,784
@@ -721,16 +721,16 @@ scan twin has only an inverted output.
      - 117
      - 3
    * - total
-     - 143,495
-     - 20,507
-     - 8,038
+     - 144,120
+     - 20,571
+     - 7,978
      - 44
 
 The plan's estimate of 61,000 cells counted the operators alone. The count
 above adds the pipeline registers that cut every multiplier and wide sum to
 the 650 ps stage, the realignment registers of the chained line memories,
 and the position that travels with each stream. Without buffers the
-synthesized netlist has 135,457 cells, within the ceiling of 1.5 times the
+synthesized netlist has 136,142 cells, within the ceiling of 1.5 times the
 92,000 cells of the sign-off limits.
 
 Floorplan
@@ -744,3 +744,10 @@ memory and tentative logic in the south-west, the green units above them,
 the chroma units to the east and the output stage in the south-east beside
 its pins. Macros stand in tiers of 42 um, in mirrored pairs so that every
 macro's left-edge pins face a logic channel. Signal routing uses M1 to M7.
+
+The RTL of the base revision is frozen at commit ``fba9b48``. Its
+synthesized netlist (run 06) has 19,014 um2 of cells, which with the
+macros and about 5,470 taps gives a core of 295.542 x 211.140 um (1.3997:1)
+at 51% utilization. With margins of 2.16 um the die is 299.862 x 215.460 um,
+64,608 um2. The flow settings hold this core, and the final revision is
+built in the same outline.

@@ -1,0 +1,129 @@
+Run 06, first full pass
+=======================
+
+The frozen RTL (commit ``fba9b48``) with the flow of commit ``bc4436b``,
+from an empty build folder: synthesis, floorplan and placement on 8
+threads, the clock tree with scan stitching, global routing, and detailed
+routing on 12 threads. Slack is read at the slow corner (SS 0.63 V 100 C)
+for setup and at both corners for hold, with 5% OCV and 25 ps (setup) and
+8 ps (hold) of uncertainty.
+
+.. image:: 06-first-pass.png
+
+RTL changes
+-----------
+
+Placement of run 04 missed by 33.8 ps on the chroma coefficient products
+(``guide_high_3``) and by 35.9 ps on the green variance term
+(``u_gf_v/square_11``). Commit ``923bee5`` cut the product of ``a`` and
+``SI`` into three 6-bit pieces of ``SI``, added ``15 eps`` at the first
+square-sum stage instead of ``225 eps`` after the last, and moved the
+subtraction from ``Sp`` into the divide stage. The testbench stayed
+bit-exact, but placement then missed by 203.7 ps on ``b``:
+
+::
+
+   Startpoint: u_chroma/u_gf_b/u_coefficient/guide_term_4[0]$_DFFE_PP_
+   Endpoint: u_chroma/u_gf_b/u_coefficient/b[15]$_DFFE_PP_
+   wns max -203.69
+
+The divide is a separate module, so the subtraction and the divider's
+seven shifted terms could not share one carry-save sum. Commit ``fba9b48``
+puts the subtraction back into stage 4 as one carry-save sum,
+``floor((4096 Sp + 4095 - a*SI) / 4096)``, which equals
+``Sp - floor(a*SI / 4096)``. Both clamped cases were seen to fail the
+testbench when their formula was broken on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement, slow corner
+     - run 04 (``6cdbe77``)
+     - ``923bee5``
+     - run 06 (``fba9b48``)
+   * - WNS (ps)
+     - -35.9
+     - -203.7
+     - -45.9
+   * - TNS (ns)
+     - -0.92
+     - -8.44
+     - -0.26
+   * - failing endpoints
+     - 
+     - 68
+     - 11
+
+The 11 endpoints left at placement are ``u_tentative/h_input`` and
+``h_guide``, reached from the frame settings across the die through weak
+cells, which the repair after the clock tree closed.
+
+Clock tree
+----------
+
+Two problems of the clock tree stage were found in this pass and fixed in
+commit ``bc4436b``.
+
+The scan enable reached all 20,968 scan flops unbuffered. Global routing
+warned of it (``GRT-0281 Net scan_en has a large fanout of 20968
+terminals``). The placement SDC holds ``scan_en`` and ``test_mode`` by case
+analysis, so the flow gave them no input buffer, and repair skips a net
+that a port drives and a net that is constant. ``flow/pre_cts.tcl`` now
+inserts an input buffer on each and lifts the case analysis before
+``repair_design``, which then built the enable's tree (466 buffers in 76
+nets against 147 before).
+
+The SRAM data pins need 50 ps of hold, and with the SRAM clocks on the
+register tree, ``u_raw/u_mem_3`` was clocked 165 ps after the register
+that feeds its ``wd_in[10]``. Repair stalled there in a trial on the
+placement of run 04:
+
+::
+
+   final |  2 |  453 |  0 | +1.3% | -75.926 | -3156.556 | u_raw/u_mem_3/u_macro/wd_in[10]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The setup slack of that path was 549 ps. ``flow/sram_hold.tcl`` now puts a
+chain of delay cells on each SRAM input that is short of hold before
+repair, sized by the cell's delay at the fast corner and only where setup
+can afford it. In the trial this took hold from -75.2 to -39.9 ps, the rest
+being scan inputs that repair then closes. In this run:
+
+::
+
+   hold: 2186 delay cells on 1012 SRAM pins
+   final | 3 | 282 | 298 | 5 | 39 | +0.1% | 0.033 | 0.0 | 0.0 | 0 | u_gf_v/cross_high_6\[16\]$_DFFE_PP_/D
+   final | 0 | 1877 | 0 | +0.4% | 5.004 | 0.000 | u_chroma/column_delay[22][4]$_DFFE_PP_/D
+
+The clock report of ``make clock-report CLOCK_STAGE=4_cts``:
+
+::
+
+   clock arrivals at 4_cts, corner slow
+   clock registers  20179 pins, insertion 434.4 to 600.5 ps (mean 529.4), early 377.6 to 517.0 ps, spread 222.9 ps
+   clock sram          20 pins, insertion 473.5 to 617.0 ps (mean 557.4), early 416.1 to 534.8 ps, spread 200.9 ps
+   clock arrivals at 4_cts, corner fast
+   clock registers  20179 pins, insertion 260.2 to 394.0 ps (mean 319.8), early 226.2 to 337.6 ps, spread 167.8 ps
+   clock sram          20 pins, insertion 285.6 to 408.7 ps (mean 349.4), early 250.9 to 353.2 ps, spread 157.9 ps
+
+Global route
+------------
+
+::
+
+   Total          7859960       1146463           14.59%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 892324 um
+   final | 6 | 887 | 755 | 5 | 148 | +0.2% | -17.249 | -170.1 | -47.2 | 4 | u_gf_v/column_square_7\[22\]$_DFFE_PP_/D
+   final | 0 | 349 | 0 | +0.1% | 5.001 | 0.000 | u_chroma/line_1_delay[2][17]$_DFFE_PP_/D
+
+Global routing has no overflow. Setup repair at global-route parasitics
+stopped at -17.2 ps on ``u_gf_v/column_square_7``, with four endpoints
+failing. The flow's own report gives -17.4 ps on a path from ``rst_n`` to
+``u_config/status_pending`` that exists only through the synchronizer
+bypass of test mode, which the flow SDC leaves free. Max slew is exceeded
+by up to 48 ps on 36 pins, most of them inside
+``u_gf_v/u_coefficient``.
+
+A scan shift simulation on the netlist written from the global-route
+database passed (``SCAN SHIFT PASS: 16 chains``, lengths 1,261 to 1,262,
+0 mismatches).

@@ -8,43 +8,49 @@ direction, the one with the lower residual gradient is chosen, and two
 chroma guided filters restore red and blue. This is the base revision, one
 flat block `bergelmir_dms` with 20 SRAM macros.
 
-![placed base revision](runs/04-placement.png)
+![base revision, cells by unit](runs/06-first-pass.png)
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing and sign-off in both modes are still to come.
+The design is **not signed off**. The RTL of the base revision is frozen at
+commit `fba9b48`, and the die is fixed at 299.862 x 215.460 um. The first
+full pass runs from a clean build folder through scan insertion, the clock
+tree and global routing to detailed routing, GDS and `signoff run` in both
+modes; the rows below say how far each figure has come.
 
 ## Targets and results
 
-Figures come from commit `6cdbe77` (run 04) and the testbench at the same commit, with the run named in each row.
+Figures come from commit `bc4436b` (run 06) and the testbench and mutant
+runs at the same commit, with the run named in each row.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload` |
 | frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload` |
-| clock, SS 0.63 V 100 C with OCV | 889 ps | WNS -35.9 ps, TNS -0.92 ns at placement, ideal clocks | runs/04 |
-| hold at FF | met | not measured before the clock tree | |
-| cells | about 46,000 placed | 143,495 synthesized, 141,424 placed (size corrected in the specification) | runs/04 |
-| outline | 1.4:1 at 51% utilization | core 295.164 x 210.870 um, 1.3997:1, 51.08% of the synthesized netlist | runs/04 |
-| global route | no overflow | 0 overflow, 11.5% of tracks (trial route of the placement) | runs/04 |
-| SLVT share | at most 32% of cells | 21.6% | runs/04 |
-| IR drop | within 3% per rail | not measured by sign-off | |
-| signal layers | M1 to M7 | M2 to M7, held by `make check-floorplan` | runs/04 |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | `signoff --only coverage` at `5ae0f2d` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants` at `5ae0f2d` |
+| setup, SS 0.63 V 100 C with OCV | 889 ps | WNS -17.2 ps, TNS -0.17 ns at global route | runs/06 |
+| hold, SS and FF | met | +5.0 ps after the clock tree | runs/06 |
+| cells | about 46,000 placed | 144,120 synthesized (size corrected in the specification) | runs/06 |
+| outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 50.98% of the frozen netlist | runs/06 |
+| global route | no overflow | 0 overflow, 14.6% of tracks | runs/06 |
+| SLVT share | at most 32% of cells | see runs/06 | runs/06 |
+| IR drop | within 3% per rail | see runs/06 | runs/06 |
+| signal layers | M1 to M7 | M2 to M7, held by `make check-floorplan` | runs/06 |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | `make mutants` at `bc4436b` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make mutants` at `bc4436b` |
 
 ## What is closed and what is open
 
 Closed: the specification with its memory field map, the reference model
-and its cases, the full RTL of the base revision, the self-checking
-testbench (nine runs, all passing), mutants and coverage as the sign-off
-tool measures them, both constraint files, and the flow through detailed
-placement with its floorplan, power grid, pins and scan flop swap.
+and its cases, the RTL of the base revision (frozen), the self-checking
+testbench, mutants and coverage as the sign-off tool measures them, both
+constraint files, the floorplan, power grid, pins, scan flop swap, scan
+stitching, clock tree with clock-gate cloning, and global routing without
+overflow. The project's own checks (floorplan and scan targets, four-state
+reset run, scan shift through every chain) each fail on a broken input.
 
-Open: the last 36 ps of placed setup slack, scan stitching and the scan shift simulation, the clock tree, routing, GDS,
-the full sign-off in both modes, the four-state reset simulation, and the
-final revision. One mutant survives: an inverted address bit of the valid
-delay in `u_chroma_prep`, which swaps two valid bits that only matter in the
-first advances after reset, far ahead of the first output pixel.
+Open: see runs/06 and signoff/pending for the routed result and every
+sign-off miss, and the final revision. One mutant survives: an inverted
+address bit of the valid delay in `u_chroma_prep`, which swaps two valid
+bits that only matter in the first advances after reset, far ahead of the
+first output pixel.
 
 ## Tools
 
@@ -59,12 +65,15 @@ installs the Python packages from the distribution.
     make ci             # the test command: model, cases, testbench, mutants, flow to placement, early sign-off, floorplan check
     make bench          # signoff run --only lock,design,bench
     make place          # synthesis, floorplan and placement under build/flow
+    make finish         # the flow on to the clock tree, routing and GDS
+    make signoff        # from a clean checkout: GDS, signoff run, scan shift, reset run, final floorplan check, clock report
     make early          # signoff run --early on the placed database
     make check-floorplan
+    make scan-shift-test reset-xcheck-test check-floorplan-test   # the own checks on broken inputs
 
 `build/` is where every result goes. It can be a link to a folder outside
 the checkout; a stage runs again only when the content of its inputs
-changes.
+changes. `make signoff RECORD=--record` renews runs/signoff.csv.
 
 ## Layout
 

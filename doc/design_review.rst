@@ -66,7 +66,7 @@ records in runs/.
        registers reset by the synchronized reset (see S2).
      - testbench run ``reset`` (minimum length, mid-frame, first cycle
        after reset, test-mode bypass), four-state simulation after reset
-     - passes; the four-state run is not built yet
+     - passes; the four-state Icarus run (``make reset-xcheck``) passes
    * - R7
      - serious
      - A running box sum cannot step from the mirrored window at column
@@ -88,7 +88,8 @@ records in runs/.
      - A stage has about 650 ps of library delay at SS, not 800 ps.
      - Stage cuts are drawn to 650 ps.
      - placed timing at SS with scan flops, clock gates and OCV
-     - open: placed WNS -67 ps, TNS -10 ns (run 1)
+     - placed WNS -45.9 ps (5% of the period), TNS -0.26 ns, met after
+       the clock tree and -17.2 ps at global route (run 06)
    * - R10
      - minor
      - With a near -8, b reaches 36,855 and wraps in 16 bits.
@@ -126,7 +127,7 @@ records in runs/.
      - ``rst_n`` is held high during capture, an ATPG constraint in the
        integration notes.
      - scan shift simulation through every chain
-     - not run; the test-mode reset of run reset passes
+     - passes on the global-route netlist of run 06, 16 chains
    * - S1
      - serious
      - A 5x5 box of the horizontal green unit holds three rows of one guide

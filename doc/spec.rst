@@ -649,8 +649,19 @@ The scan chains are stitched by location after the tree is planned: each
 chain covers one vertical strip of the core, south along its west half and
 back north along its east half, with the registers of one clock gate kept
 together so that a chain crosses between branches of the tree as seldom as
-possible. At the
-slow corner a stage has about 650 ps of library delay: 889 ps less 25 ps of
+possible. ``scan_en`` and ``test_mode`` each get an input buffer at the
+port, and the scan enable a buffer tree of its own.
+
+The SRAM inputs need 50 ps of hold, and a macro that stands away from the
+registers is clocked later than the registers that feed it, by up to
+165 ps at the slow corner. Each SRAM input that is short of hold after the
+tree gets a chain of delay cells (``HB4xp67``) before timing repair, where
+its setup slack allows, and repair closes the rest with buffers. In run 06
+the registers are clocked 434 to 601 ps after ``clk`` at the slow corner
+and 260 to 394 ps at the fast corner, and the SRAMs 474 to 617 ps and 286
+to 409 ps.
+
+At the slow corner a stage has about 650 ps of library delay: 889 ps less 25 ps of
 uncertainty, about 120 ps of ``SDFH`` clock-to-output, 30 ps of setup and
 15 ps of derate on the unshared clock path, then divided by 1.05 for OCV.
 Stage cuts are drawn to 650 ps.

@@ -1,7 +1,7 @@
 Run 06, first full pass
 =======================
 
-The frozen RTL (commit ``fba9b48``) with the flow of commit ``bc4436b``,
+The frozen RTL (commit ``fba9b48``) with the flow of commit ``d2bbc06``,
 from an empty build folder: synthesis, floorplan and placement on 8
 threads, the clock tree with scan stitching, global routing, and detailed
 routing on 12 threads. Slack is read at the slow corner (SS 0.63 V 100 C)
@@ -62,7 +62,7 @@ Clock tree
 ----------
 
 Two problems of the clock tree stage were found in this pass and fixed in
-commit ``bc4436b``.
+commits ``bc4436b`` and ``d2bbc06``.
 
 The scan enable reached all 20,968 scan flops unbuffered. Global routing
 warned of it (``GRT-0281 Net scan_en has a large fanout of 20968

@@ -18,8 +18,8 @@ modes; the rows below say how far each figure has come.
 
 ## Targets and results
 
-Figures come from commit `bc4436b` (run 06) and the testbench and mutant
-runs at the same commit, with the run named in each row.
+Figures come from commit `d2bbc06` (run 06) and the testbench and mutant
+runs at commit `bc4436b`, which has the same RTL and testbench, with the run named in each row.
 
 | target | specification | measured | run |
 |---|---|---|---|

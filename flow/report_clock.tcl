@@ -12,6 +12,11 @@ if {[file exists $spef]} {
 set corner_name $::env(CORNERS)
 if {[llength $corner_name] != 1} { error "one corner per session, not '$corner_name'" }
 
+# pin properties are read from the timing graph, which a read SPEF leaves
+# unbuilt (a property query then crashes), so timing is updated first
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+
 proc arrival {pin min_max} {
     set value [get_property $pin arrival_${min_max}_rise]
     if {![string is double -strict $value]} { error "no clock arrival at [get_full_name $pin]" }

@@ -127,3 +127,63 @@ by up to 48 ps on 36 pins, most of them inside
 A scan shift simulation on the netlist written from the global-route
 database passed (``SCAN SHIFT PASS: 16 chains``, lengths 1,261 to 1,262,
 0 mismatches).
+
+Detailed route and GDS
+----------------------
+
+Detailed routing on 12 threads converged in eight iterations and took
+2 h 22 min. Its memory rose to 47 GB in the first iteration, past what the
+machine has, and the run finished only because a swap file was added
+while it ran, so this stage must get fewer threads or more memory next
+time.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 43381.
+   [INFO DRT-0199]   Number of violations = 4596.
+   [INFO DRT-0199]   Number of violations = 2842.
+   [INFO DRT-0199]   Number of violations = 106.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 663677 um.
+   Elapsed time: 2:21:43[h:]min:sec. CPU time: user 90958.09 sys 1792.87 (1090%). Peak memory: 48967616KB.
+
+The flow's final report, with the extracted parasitics of the one rule set
+read for both corners, and its drop analysis:
+
+::
+
+   worst slack max 1.18
+   hold violation count 22
+   Startpoint: scan_in[9] (input port clocked by clk)
+   Endpoint: u_chroma/den_blue[4]$_DFFE_PP_
+   Corner: slow
+                                   -16.23   slack (VIOLATED)
+   Startpoint: u_raw/u_mem_0/captured[20]$_DFF_P_
+   Endpoint: u_raw/u_mem_1/u_macro (rising edge-triggered flip-flop clocked by clk)
+   Corner: fast
+             -6.70   slack (VIOLATED)
+   Total                  2.03e-01   7.54e-02   5.55e-03   2.84e-01 100.0%
+   Net              : VDD
+   Worstcase IR drop: 6.87e-03 V
+   Percentage drop  : 1.09 %
+   Net              : VSS
+   Worstcase IR drop: 6.97e-03 V
+   Percentage drop  : 1.11 %
+
+The own checks on the final layout and netlist:
+
+::
+
+   utilization  pass 51.07% of the core with the synthesized netlist, taps and macros (target 51%), 56.31% as placed
+   aspect       pass core 295.542 x 211.140 um, 1.3997 to 1 (target 1.4 within 1%)
+   vt           pass 21.6% of 149886 cells are SLVT (at most 32%)
+   9 passed, 0 failed
+   SCAN SHIFT PASS: 16 chains
+   clock registers  20179 pins, insertion 379.2 to 531.6 ps (mean 469.5), early 327.0 to 454.6 ps, spread 204.6 ps (slow)
+   clock registers  20179 pins, insertion 234.6 to 355.7 ps (mean 288.9), early 202.5 to 303.0 ps, spread 153.2 ps (fast)
+
+Setup came out 18 ps better than at global route, as the tree's wires on
+M4 and above are faster than their estimate. The hold misses that the
+routed parasitics show are left to an ECO stage on the routed database,
+which this pass did not reach. The sign-off run of this layout is in
+runs/signoff.csv, and its misses are listed in signoff/pending.

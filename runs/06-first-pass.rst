@@ -187,3 +187,34 @@ M4 and above are faster than their estimate. The hold misses that the
 routed parasitics show are left to an ECO stage on the routed database,
 which this pass did not reach. The sign-off run of this layout is in
 runs/signoff.csv, and its misses are listed in signoff/pending.
+
+Sign-off
+--------
+
+``signoff run signoff/bergelmir_dms.toml -j 8 --record`` on this layout
+took 31 minutes and recorded runs/signoff.csv:
+
+::
+
+   FAIL  slack        30 of 36 items passed, 635 s
+   FAIL  electrical   6 of 13 items passed, 627 s
+   FAIL  clocks       5 of 10 items passed, 1114 s
+   PASS  lvs          7 of 7 items passed, 672 s
+   PASS  gatesim      18 of 18 items passed, 1141 s
+   PASS  ir           2 of 2 items passed, 1445 s
+   PASS  drc          3 of 3 items passed, 1797 s
+   PASS  routing      5 of 5 items passed, 1857 s
+   figures: ... power_mw=196.25 period_ns=0.889 setup_slack_ns=0.001183 hold_slack_ns=-0.017235 ...
+   SIGNOFF FAIL bergelmir_dms (not signed off): 24 passed; failed: rtl, slack, clocks, electrical
+
+Setup is met in both modes at every corner, by 1.2 ps at SS. Hold misses
+by 17.2 ps at SS on one scan input and by up to 8.4 ps on 12 endpoints at
+FF. Max slew is exceeded on 62 pins at SS inside the coefficient units, 29
+of 310 port registers are clocked more than 44.45 ps from the mean, two
+capture registers of ``u_chroma/u_mem_3`` see a clock slew of 219 ps at
+TT, and 11 scan ports reach a flop with no buffer. The comparison of the
+final netlist with the RTL finds 327 registers whose next state differs,
+with 754 and 739 registers left without a partner, while the final netlist
+equals the synthesized one. Each miss stands in signoff/pending with its
+figure. The hold, slew and port-buffer misses are the work of an ECO stage
+on this database; the port skew and clock slew need the clock tree stage.

@@ -4,4 +4,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 03,5ae0f2d,placement,-130.9,-7808,,,,,292.302x208.710,,green units restructured; worst green path -22.9; chroma before its fix
 04,6cdbe77,placement,-35.9,-919,,0,,143495,295.164x210.870,51.08,both timing fixes; 21.6% SLVT as placed; early sign-off passes
 05,32da835,clock tree,-43.9,,-52.8,,,,295.164x210.870,,three clock tree trials on the placement of run 04; trial 3 shown; logs not kept
-06,d2bbc06,GDS,1.2,0,-16.2,0,0,149886,295.542x211.140,51.07,frozen RTL fba9b48; flow's final report with one extracted rule set; 22 hold misses; global route -17.2 ps
+06,d2bbc06,GDS,1.2,0,-17.2,0,0,149886,295.542x211.140,51.07,frozen RTL fba9b48; slack from sign-off; fails rtl slack clocks electrical; global route -17.2 ps

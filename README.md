@@ -11,28 +11,37 @@ flat block `bergelmir_dms` with 20 SRAM macros.
 ![base revision, cells by unit](runs/06-first-pass.png)
 
 The design is **not signed off**. The RTL of the base revision is frozen at
-commit `fba9b48`, and the die is fixed at 299.862 x 215.460 um. The first
-full pass runs from a clean build folder through scan insertion, the clock
-tree and global routing to detailed routing, GDS and `signoff run` in both
-modes; the rows below say how far each figure has come.
+commit `fba9b48`, and the die is fixed at 299.862 x 215.460 um
+(64,608 um2). The first full pass (run 06) took the frozen RTL from an
+empty build folder through scan insertion, the clock tree, routing and GDS,
+and `signoff run` judged that layout in both modes: SIGNOFF FAIL, with 24
+checks passed and misses in rtl, slack (hold), clocks (port skew and two
+clock pins' slew) and electrical (max slew, scan port buffers), each listed
+with its figure in signoff/pending.
 
 ## Targets and results
 
-Figures come from commit `d2bbc06` (run 06) and the testbench and mutant
-runs at commit `bc4436b`, which has the same RTL and testbench, with the run named in each row.
+Figures come from commit `d2bbc06` (run 06, whose record names the report
+behind each figure) and the testbench and mutant runs at commit `bc4436b`,
+which has the same RTL and testbench. Sign-off's own figures are in
+runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload` |
 | frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload` |
-| setup, SS 0.63 V 100 C with OCV | 889 ps | WNS -17.2 ps, TNS -0.17 ns at global route | runs/06 |
-| hold, SS and FF | met | +5.0 ps after the clock tree | runs/06 |
-| cells | about 46,000 placed | 144,120 synthesized (size corrected in the specification) | runs/06 |
-| outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 50.98% of the frozen netlist | runs/06 |
+| setup, SS 0.63 V 100 C with OCV | 889 ps | +1.2 ps in both modes (sign-off) | runs/06 |
+| hold, SS and FF | met | -17.2 ps at SS, -8.4 ps at FF, 12 endpoints (sign-off) | runs/06 |
+| cells | about 46,000 placed | 144,120 synthesized, 149,886 as routed (size corrected in the specification) | runs/06 |
+| outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 51.07% of the frozen netlist | runs/06 |
 | global route | no overflow | 0 overflow, 14.6% of tracks | runs/06 |
-| SLVT share | at most 32% of cells | see runs/06 | runs/06 |
-| IR drop | within 3% per rail | see runs/06 | runs/06 |
-| signal layers | M1 to M7 | M2 to M7, held by `make check-floorplan` | runs/06 |
+| detailed route | no violation | 0 violations | runs/06 |
+| SLVT share | at most 32% of cells | 21.6% | runs/06 |
+| IR drop | within 3% per rail | passes sign-off; 1.09% VDD, 1.11% VSS in the flow's analysis | runs/06 |
+| power | | 196 mW on the workload (sign-off, TT) | runs/06 |
+| DRC and LVS | clean | both pass sign-off | runs/06 |
+| signal layers | M1 to M7 | M2 to M7, held by `make check-final` | runs/06 |
+| scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes | runs/06 |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | `make mutants` at `bc4436b` |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make mutants` at `bc4436b` |
 
@@ -42,12 +51,15 @@ Closed: the specification with its memory field map, the reference model
 and its cases, the RTL of the base revision (frozen), the self-checking
 testbench, mutants and coverage as the sign-off tool measures them, both
 constraint files, the floorplan, power grid, pins, scan flop swap, scan
-stitching, clock tree with clock-gate cloning, and global routing without
-overflow. The project's own checks (floorplan and scan targets, four-state
-reset run, scan shift through every chain) each fail on a broken input.
+stitching, the clock tree with clock-gate cloning, global and detailed
+routing, and GDS. The project's own checks (floorplan and scan targets on
+the placed and the final layout, the four-state reset run, the scan shift
+through every chain) pass, and each fails on a broken input.
 
-Open: see runs/06 and signoff/pending for the routed result and every
-sign-off miss, and the final revision. One mutant survives: an inverted
+Open: the hold misses of the routed layout and every other sign-off miss
+in signoff/pending, for which an ECO stage on the routed database is the
+next step; detailed routing needs more memory than the machine has at 12
+threads (run 06); and the final revision. One mutant survives: an inverted
 address bit of the valid delay in `u_chroma_prep`, which swaps two valid
 bits that only matter in the first advances after reset, far ahead of the
 first output pixel.
@@ -67,6 +79,7 @@ installs the Python packages from the distribution.
     make place          # synthesis, floorplan and placement under build/flow
     make finish         # the flow on to the clock tree, routing and GDS
     make signoff        # from a clean checkout: GDS, signoff run, scan shift, reset run, final floorplan check, clock report
+    make layout-image   # picture of the final layout, cells by unit (IMAGE_STAGE=3_place for the placement)
     make early          # signoff run --early on the placed database
     make check-floorplan
     make scan-shift-test reset-xcheck-test check-floorplan-test   # the own checks on broken inputs

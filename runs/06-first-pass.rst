@@ -207,7 +207,10 @@ took 31 minutes and recorded runs/signoff.csv:
    figures: ... power_mw=196.25 period_ns=0.889 setup_slack_ns=0.001183 hold_slack_ns=-0.017235 ...
    SIGNOFF FAIL bergelmir_dms (not signed off): 24 passed; failed: rtl, slack, clocks, electrical
 
-Setup is met in both modes at every corner, by 1.2 ps at SS. Hold misses
+Setup is met in both modes at every corner, by 1.2 ps at SS. Static IR
+drop is 0.80% on VDD and 0.71% on VSS at 196.3 mW. The DRC deck ran on 132
+of the die's 660 windows, with the SRAMs as black boxes, and found nothing
+beyond the 115,480 markers of rules that stock blocks also break. Hold misses
 by 17.2 ps at SS on one scan input and by up to 8.4 ps on 12 endpoints at
 FF. Max slew is exceeded on 62 pins at SS inside the coefficient units, 29
 of 310 port registers are clocked more than 44.45 ps from the mean, two

@@ -37,9 +37,9 @@ runs/signoff.csv.
 | global route | no overflow | 0 overflow, 14.6% of tracks | runs/06 |
 | detailed route | no violation | 0 violations | runs/06 |
 | SLVT share | at most 32% of cells | 21.6% | runs/06 |
-| IR drop | within 3% per rail | passes sign-off; 1.09% VDD, 1.11% VSS in the flow's analysis | runs/06 |
+| IR drop | within 3% per rail | 0.80% VDD (5.6 mV), 0.71% VSS (5.0 mV), static, at the workload's power (sign-off) | runs/06 |
 | power | | 196 mW on the workload (sign-off, TT) | runs/06 |
-| DRC and LVS | clean | both pass sign-off | runs/06 |
+| DRC and LVS | clean | 0 violations and 0 LVS faults (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/06 |
 | signal layers | M1 to M7 | M2 to M7, held by `make check-final` | runs/06 |
 | scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes | runs/06 |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | `make mutants` at `bc4436b` |

@@ -27,6 +27,9 @@ CTS_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/3_place.odb $(FLOW_R
 GRT_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
 ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
 FINISH_INPUTS      = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/bergelmir_dms/eco
+ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
+	flow/eco.tcl
 
 # a stage runs again only when the digest of its inputs and settings differs
 # from the one recorded after its last run, so a new date alone changes nothing
@@ -40,7 +43,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
+.PHONY: synth floorplan place cts grt route finish eco early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -63,6 +66,13 @@ route: grt
 
 finish: route
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
+
+# repair on the routed database, then the final report and GDS of the eco
+# variant
+eco: private FLOW_CORES = 12
+eco: finish
+	$(call flow_stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+		ECO_RESULTS=$(ECO_RESULTS) && $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
 early: place
 	signoff run signoff/bergelmir_dms.toml -D design_json=$(DESIGN_JSON) --early $(FLOW_RESULTS)/3_place.odb \

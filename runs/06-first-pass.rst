@@ -221,3 +221,26 @@ with 754 and 739 registers left without a partner, while the final netlist
 equals the synthesized one. Each miss stands in signoff/pending with its
 figure. The hold, slew and port-buffer misses are the work of an ECO stage
 on this database; the port skew and clock slew need the clock tree stage.
+
+ECO trial
+---------
+
+``flow/eco.tcl`` repairs the routed database with its extracted
+parasitics and routes the touched nets again (``make eco``). Only its
+repair half was run on this layout, without detailed routing or a new
+GDS:
+
+::
+
+   eco: routed
+   worst slack max 1.18
+   worst slack min -16.23
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+   [INFO RSZ-0046] Found 125 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 93 hold buffers.
+   eco: 793 nets to route again
+
+Repair finds one slew violation where sign-off finds 62 at SS and 109 at
+FF, so the slew misses need their cause found before the ECO can close
+them. Whether the hold buffers close hold at sign-off was not measured.

@@ -78,6 +78,7 @@ installs the Python packages from the distribution.
     make bench          # signoff run --only lock,design,bench
     make place          # synthesis, floorplan and placement under build/flow
     make finish         # the flow on to the clock tree, routing and GDS
+    make eco            # repair on the routed database and its own GDS (not yet run to the end)
     make signoff        # from a clean checkout: GDS, signoff run, scan shift, reset run, final floorplan check, clock report
     make layout-image   # picture of the final layout, cells by unit (IMAGE_STAGE=3_place for the placement)
     make early          # signoff run --early on the placed database

@@ -242,5 +242,20 @@ GDS:
    eco: 793 nets to route again
 
 Repair finds one slew violation where sign-off finds 62 at SS and 109 at
-FF, so the slew misses need their cause found before the ECO can close
-them. Whether the hold buffers close hold at sign-off was not measured.
+FF. All 109 lie inside the coefficient units, and the worst net is driven
+by a tie cell:
+
+::
+
+   net net591
+    Pin capacitance: 32.575-59.134
+    Wire capacitance: 16.471
+   driver u_gf_v/u_reciprocal/_1559__592/H TIEHIx1_ASAP7_75t_L
+
+Bit 13 of every reciprocal entry is 1. Synthesis keeps the hierarchy, so
+the constant reaches the products of ``bdms_coefficient`` through a port
+as a tie cell with a wide fanout, which repair leaves alone because the
+net never switches. The same bit is the cause of the RTL comparison's
+miss. The remedy is for the RTL to carry no constant bit between the two
+modules. Whether the hold buffers close hold at sign-off was not
+measured.

@@ -148,6 +148,11 @@ entries, where ``E`` is a power of two from 256 to 1024 (``e = log2 E``).
    lies between 8,192 and 16,383 (14 bits).
 #. ``a = clamp((cov * R[i]) >>> (k + 2), -16384, 16383)``.
 
+Bit 13 of every entry is 1 for each table size from 256 to 1024, so the
+table stores and registers only the 13 bits of ``R[i] - 8192``, and the
+coefficient restores the leading one as a constant of its multiplier. An
+elaboration check stops synthesis if an entry falls below 8,192.
+
 The products take 47 bits in the green units and 49 bits in the chroma
 units. The clamp limits ``a`` to the range of -4 to 4, so that ``b`` stays
 within 16 bits.
@@ -239,11 +244,270 @@ blue site ``B`` equals ``M``.
 Final revision
 ~~~~~~~~~~~~~~
 
-The final revision forms 5x5 horizontal and vertical gradient sums over the
-raw window, a weight ``w = DV / (DH + DV)`` with a divider of the same kind,
-and the green ``G = Ev + w*(Eh - Ev)``. Its enable and thresholds are the
-blend registers. Its exact arithmetic is defined with its RTL. In the base
-revision the blend registers are read and written but have no effect.
+The final revision replaces the direction choice at red and blue sites with
+a blend of ``Eh`` and ``Ev``, weighted by gradient sums of the raw plane.
+The blend registers control it. With the blend enable at 0 the final
+revision gives the base revision's output bit for bit and with the same
+timing. In the base revision the blend registers are read and written but
+have no effect.
+
+Gradient sums
+^^^^^^^^^^^^^
+
+The gradient sums of a site ``(x, y)`` add the differences between samples
+two apart, which have the same colour, over the 5x5 window of ``M``:
+
+* ``DH``, the sum of ``|M(i+2, j) - M(i, j)|`` over ``x-2 <= i <= x`` and
+  ``y-2 <= j <= y+2``,
+* ``DV``, the sum of ``|M(i, j+2) - M(i, j)|`` over ``x-2 <= i <= x+2`` and
+  ``y-2 <= j <= y``.
+
+The reads of ``M`` are mirrored as in Planes and colours, so the sums read
+rows ``y-2`` to ``y+2`` and columns ``x-2`` to ``x+2`` only. Each sum has 15
+terms and lies between 0 and 61,425 (16 bits). ``S = DH + DV`` lies between
+0 and 122,850 (17 bits). The sums are formed at all sites and used at red
+and blue sites.
+
+Weight
+^^^^^^
+
+The weight ``w`` approximates ``128*DV/S``. It has 7 fraction bits, and 128
+stands for 1. It divides by the reciprocal table ``R`` of ``coef``, with the
+same ``E``.
+
+#. Where ``S = 0``, ``w = 64``.
+#. Otherwise ``k`` is the position of the leading one of ``S``, and the table
+   index is ``i = floor(S * 2^e / 2^k) - E``.
+#. ``w = (DV * R[i] + 2^(k+6)) >> (k+7)``.
+
+The product takes 30 bits. For every legal ``E``, ``w`` is 64 where
+``DH = DV``, 0 where ``DV = 0 < DH`` and 128 where ``DH = 0 < DV``. It
+never exceeds 128, so it needs no clamp, and it differs from ``128*DV/S``
+by less than 1.
+
+The blend low and high thresholds, ``low`` and ``high``, are fractions of
+one in 16 bits (0x8000 is one half). They turn a weight near 0 or 1 into a
+hard choice of the clearly flatter direction, and the blend uses ``wb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - ``wb``
+   * - ``512*w < low``
+     - 0, which selects ``Ev``
+   * - ``512*w >= low`` and ``512*w > high``
+     - 128, which selects ``Eh``
+   * - otherwise
+     - ``w``
+
+A weight equal to a threshold is blended. The reset values, 0x0000 and 0xFFFF,
+leave the weight as it is. With ``low = high = 0x8000`` the blend becomes a
+hard choice, with the base revision's mean where ``w`` is 64, which includes
+the sites with ``DH = DV``.
+
+Blend
+^^^^^
+
+With the blend enabled, the green plane is
+
+* ``G = M`` at a green site,
+* ``G = Ev + ((wb * (Eh - Ev) + 64) >>> 7)`` at a red or blue site.
+
+``Eh - Ev`` is signed 13 bits and the product signed 21 bits. ``G`` lies
+between ``Ev`` and ``Eh``, so it needs no clamp. A weight of 0 gives ``Ev``,
+128 gives ``Eh`` and 64 gives ``(Eh + Ev + 1) >> 1``. With the blend
+disabled, ``G`` follows ``SDh`` and ``SDv`` as in the base revision, and the
+gradient sums and thresholds have no effect.
+
+Pipeline of the final revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The final revision adds one unit, ``u_gradient`` (``bdms_gradient``). It
+takes the raw column stream of ``u_raw`` beside ``u_tentative`` and forms
+the weight of the column's centre row, ``y-2`` (``y`` being the raw input
+row, as in the stream table). Its stages are counted from the advance that
+brings the newest column of the window, ``x+2``. The sums build up while the
+centre moves, as in the green units, so the horizontal mirror costs no
+multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - logic ahead of them
+     - against 650 ps
+   * - 1
+     - raw column, border flags of row ``y-2``
+     - four compares of the row with the frame limits
+     - as the green units' border flags
+   * - 2
+     - column mirrored about row ``y-2``, and the two columns before it
+     - a select of three rows for each sample
+     - well within
+   * - 3
+     - three vertical and five horizontal absolute differences, 12 bits
+     - a 13-bit subtraction in both orders and a select
+     - less than the green units' output stage, which forms ``|n+ - n-|``
+       beside the estimate's clamp
+   * - 4
+     - column term ``v`` (14 bits), pair term ``h`` (15 bits)
+     - sums of the three vertical and the five horizontal differences
+     - the depth of the vertical green unit's five-row column sums, at half
+       their width
+   * - 5
+     - ``DH``, ``DV``
+     - a 16-bit addition of a term weighted 0, 1 or 2 for the mirror
+     - less than the green units' 28-bit box sums
+   * - 6
+     - ``S``, the flag ``S = 0``
+     - a 17-bit addition
+     - well within
+   * - 7
+     - table index, shift
+     - leading one of 17 bits
+     - less than the green units' reciprocal, which normalizes 32 bits
+   * - 8
+     - ``R[i]``
+     - table look-up
+     - as the green units' reciprocal
+   * - 9
+     - ``DV`` times each 7-bit half of ``R[i]``
+     - two 16 x 7 products
+     - less than the coefficient unit's first stage, 33 x 8
+   * - 10
+     - product shifted right by ``k+6``
+     - a 30-bit sum of the halves and a shift of up to 22
+     - less than the coefficient unit's second stage, 48 bits
+   * - 11
+     - ``wb``
+     - rounding increment, select of 64, two 17-bit compares and a select
+     - well within
+
+``u_gradient`` registers the thresholds and the frame size from the active
+set, as the green units register the frame limits, because paths from the
+settings across the die were the last to close in run 06. With a 17-bit
+input the reciprocal unit gives ``i`` and ``k + 2`` for any ``S`` above 0,
+and its result for ``S = 0`` is discarded by the select of stage 11. The
+unit is placed with ``u_raw`` and ``u_tentative`` in the south-west, below
+the green units.
+
+The weight leaves ``u_gradient`` 13 advances behind the raw column stream
+and travels in the horizontal green unit's store of ``I`` and ``p``, as a
+chain of four lines skewed like the other chained fields. It is written by
+the accesses of the horizontal tentative stream, 2 advances behind the raw
+column stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - weight line
+     - macro
+     - bits
+   * - 1
+     - ``u_gf_h/u_mem_0``
+     - 55:48
+   * - 2
+     - ``u_gf_h/u_mem_0``
+     - 63:56
+   * - 3
+     - ``u_gf_h/u_mem_1``
+     - 55:48
+   * - 4
+     - ``u_gf_h/u_mem_1``
+     - 63:56
+
+Line 4 is read ``4*W + 3`` advances after line 1 was written, and the
+register after the read holds the weight of row ``y-6`` 18 advances behind
+the raw column stream. ``u_gf_h`` delays it to its outputs, beside ``Eh``
+(38 advances behind), and ``u_green`` delays it to its stage 3. The weight
+thus takes 24 registers of 8 bits after the store. Only these four
+lines are needed, because the weight of row ``y-2`` meets the green
+estimates of the same row four lines later. The fifth line that the field map
+reserved in ``u_raw/u_mem_3`` is therefore spare.
+
+``u_green`` blends within its own stages, so that it keeps its latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - registers
+     - logic ahead of them
+     - against 650 ps
+   * - 3
+     - ``Eh - Ev``, ``wb``
+     - a 13-bit subtraction
+     - well within
+   * - 4
+     - blended green
+     - an 8 x 13 product with ``128*Ev + 64`` in the same carry-save sum
+     - less than the coefficient unit's first stage
+   * - 5
+     - ``G``
+     - the base revision's choice, with the blend as one more input
+     - one select more than in the base revision
+
+The green plane leaves ``u_green`` on row ``y-6`` with the base revision's
+horizontal latency. The vertical latency stays 12 lines, ``L`` stays 92
+advances and the frame gap stays ``12*W + L + 3`` cycles.
+
+Size of the final revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stages above add the following flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - flip-flops
+   * - ``u_gradient``, stages 1 to 3
+     - 340
+   * - ``u_gradient``, stages 4 to 6
+     - 200
+   * - ``u_gradient``, stages 7 to 11 and the local settings
+     - 220
+   * - weight registers in ``u_gf_h`` and ``u_green``
+     - 190
+   * - blend in ``u_green``
+     - 30
+   * - total
+     - 980
+
+At the base revision's ratio of about seven cells per flip-flop this is
+about 6,900 cells, 4.8% of the 144,120 cells of run 06. The size is planned
+at the requirements' estimate of 8% more logic, 155,650 cells. With 8% more
+cell area (1,521 um2) the final revision fills 53.5% of the frozen core of
+295.542 x 211.140 um (62,401 um2), where the base revision fills 51.07%.
+The estimate of the stage plan gives 52.5%. The requirements place the
+final revision near 55%, which the core reaches at 13% more cell area
+(2,452 um2).
+
+Reset and frame changes
+^^^^^^^^^^^^^^^^^^^^^^^
+
+After reset the blend is disabled and the thresholds are 0x0000 and 0xFFFF,
+so the final revision behaves as the base revision until a packet enables
+the blend. ``u_gradient`` and the weight registers hold datapath only and
+are not reset. They need no valid bit, because the weight is written and
+read by the horizontal green unit's accesses and used at that unit's
+positions.
+
+The blend enable and thresholds reach the active set at a frame start, like
+the other settings, so one setting holds from the first pixel of a frame to the
+end of its flush. The weight of row ``r`` is formed when raw row ``r+2``
+arrives and is read four lines later, within the same frame. A frame that
+enables the blend therefore reads no weight of the frame before, and a frame
+that disables it gives the base revision's output from its first pixel.
+
+The registers of ``u_gradient`` and the weight registers load on the
+advance enable ANDed with the active blend enable, so they take no clock
+while the blend is disabled. The weight fields of the store are still
+written, with a held value that no pixel reads. The added flip-flops join
+the sixteen scan chains, about 61 more in each, and the modes are otherwise
+unchanged.
 
 Configuration
 -------------
@@ -507,8 +771,7 @@ Field map
      - 24
    * - ``u_raw/u_mem_3`` (256x32)
      - 31:0
-     - chroma prep ``G`` line 1 (12), final revision weight line 5 (8),
-       spare 12
+     - chroma prep ``G`` line 1 (12), spare 20
      - 12
    * - ``u_gf_h/u_mem_0``, ``u_gf_v/u_mem_0``
      - 63:0
@@ -588,10 +851,10 @@ lines and the filter output of the centre line.
      - 62
    * - used in the base revision
      - 1,004
-   * - final revision weight, green units' four lines and one more
-     - 40
+   * - final revision weight, four lines in the horizontal green unit
+     - 32
    * - spare
-     - 108
+     - 116
    * - capacity, 4 x 32 and 16 x 64
      - 1,152
 
@@ -756,9 +1019,20 @@ the chroma units to the east and the output stage in the south-east beside
 its pins. Macros stand in tiers of 42 um, in mirrored pairs so that every
 macro's left-edge pins face a logic channel. Signal routing uses M1 to M7.
 
-The RTL of the base revision is frozen at commit ``fba9b48``. Its
+The RTL of the base revision was frozen at commit ``fba9b48``. Its
 synthesized netlist (run 06) has 19,014 um2 of cells, which with the
 macros and about 5,470 taps gives a core of 295.542 x 211.140 um (1.3997:1)
 at 51% utilization. With margins of 2.16 um the die is 299.862 x 215.460 um,
 64,608 um2. The flow settings hold this core, and the final revision is
 built in the same outline.
+
+One change followed the freeze, and the freeze moved to the commit that
+made it. Run 06 registered bit 13 of the reciprocal, which is always 1, and
+passed it from each ``bdms_reciprocal`` to its ``bdms_coefficient``.
+Synthesis removed that register, so the equivalence check from random
+states found 327 of 19,584 registers with next states that differ from the
+RTL, and the tie cell left in its place drove 72 multiplier inputs, which
+broke Liberty's slew limit on 62 pins at SS (worst 374.6 ps) and 109 at
+FF. The reciprocal now passes only its 13 fraction bits (see Coefficient
+and division). The output is unchanged bit for bit, and the outline stays
+as frozen.

@@ -89,8 +89,8 @@ module bdms_chroma
   logic [33:0]      den;
   logic [33:0]      den_red;
   logic [33:0]      den_blue;
-  logic [13:0]      recip_red;
-  logic [13:0]      recip_blue;
+  logic [12:0]      recip_red;
+  logic [12:0]      recip_blue;
   logic [5:0]       shift_red;
   logic [5:0]       shift_blue;
 
@@ -333,21 +333,21 @@ module bdms_chroma
   bdms_reciprocal #(
     .DEN_BITS (34)
   ) u_reciprocal_r (
-    .clk     (clk),
-    .advance (advance),
-    .den     (den_red),
-    .recip   (recip_red),
-    .shift   (shift_red)
+    .clk            (clk),
+    .advance        (advance),
+    .den            (den_red),
+    .recip_fraction (recip_red),
+    .shift          (shift_red)
   );
 
   bdms_reciprocal #(
     .DEN_BITS (34)
   ) u_reciprocal_b (
-    .clk     (clk),
-    .advance (advance),
-    .den     (den_blue),
-    .recip   (recip_blue),
-    .shift   (shift_blue)
+    .clk            (clk),
+    .advance        (advance),
+    .den            (den_blue),
+    .recip_fraction (recip_blue),
+    .shift          (shift_blue)
   );
 
   // red and blue filters
@@ -359,7 +359,7 @@ module bdms_chroma
     .guide_sum         (sum_guide),
     .input_border      (guide_border),
     .product_border    (square_border),
-    .recip             (recip_red),
+    .recip_fraction    (recip_red),
     .shift             (shift_red),
     .store_write_data  (red_store_write),
     .store_read_data   (red_store_read),
@@ -377,7 +377,7 @@ module bdms_chroma
     .guide_sum         (sum_guide),
     .input_border      (guide_border),
     .product_border    (square_border),
-    .recip             (recip_blue),
+    .recip_fraction    (recip_blue),
     .shift             (shift_blue),
     .store_write_data  (blue_store_write),
     .store_read_data   (blue_store_read),

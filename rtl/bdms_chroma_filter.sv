@@ -7,7 +7,7 @@ module bdms_chroma_filter (
   input  logic [16:0]       guide_sum,
   input  logic [3:0]        input_border,
   input  logic [3:0]        product_border,
-  input  logic [13:0]       recip,
+  input  logic [12:0]       recip_fraction,
   input  logic [5:0]        shift,
 
   output logic [127:0]      store_write_data,
@@ -150,15 +150,15 @@ module bdms_chroma_filter (
     .SUM_BITS (17),
     .N        (25)
   ) u_coefficient (
-    .clk       (clk),
-    .advance   (advance),
-    .cov       (covariance_delay[12]),
-    .recip     (recip),
-    .shift     (shift),
-    .sum_guide (sum_guide_delay[12]),
-    .sum_input (sum_input_delay[12]),
-    .a         (a),
-    .b         (b)
+    .clk            (clk),
+    .advance        (advance),
+    .cov            (covariance_delay[12]),
+    .recip_fraction (recip_fraction),
+    .shift          (shift),
+    .sum_guide      (sum_guide_delay[12]),
+    .sum_input      (sum_input_delay[12]),
+    .a              (a),
+    .b              (b)
   );
 
   // a and b store

@@ -8,7 +8,7 @@ module bdms_coefficient
   input  logic                       clk,
   input  logic                       advance,
   input  logic signed [COV_BITS-1:0] cov,
-  input  logic [RECIP_BITS-1:0]      recip,
+  input  logic [RECIP_FRACTION_BITS-1:0] recip_fraction,
   input  logic [5:0]                 shift,
   input  logic [SUM_BITS-1:0]        sum_guide,
   input  logic [SUM_BITS-1:0]        sum_input,
@@ -24,7 +24,7 @@ module bdms_coefficient
   localparam int GUIDE_PRODUCT_BITS = SUM_BITS + 16;
   localparam int VALUE_BITS = SUM_BITS + 4;
 
-  // cov times recip in two halves of recip
+  // cov times recip in two halves of recip, whose top bit is always 1
   logic signed [HALF_PRODUCT_BITS-1:0] product_low;
   logic signed [HALF_PRODUCT_BITS-1:0] product_high;
   logic [5:0]                          shift_1;
@@ -33,8 +33,8 @@ module bdms_coefficient
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_low <= cov * $signed({1'b0, recip[HALF_BITS-1:0]});
-      product_high <= cov * $signed({1'b0, recip[RECIP_BITS-1:HALF_BITS]});
+      product_low <= cov * $signed({1'b0, recip_fraction[HALF_BITS-1:0]});
+      product_high <= cov * $signed({2'b01, recip_fraction[RECIP_FRACTION_BITS-1:HALF_BITS]});
       shift_1 <= shift;
       guide_1 <= sum_guide;
       input_1 <= sum_input;

@@ -376,7 +376,7 @@ module bdms_guided_filter
   end
 
   // reciprocal, with the other operands waiting beside it
-  logic [RECIP_BITS-1:0] recip_14;
+  logic [RECIP_FRACTION_BITS-1:0] recip_14;
   logic [5:0]            shift_14;
   logic signed [32:0]    cov_13;
   logic signed [32:0]    cov_14;
@@ -391,7 +391,7 @@ module bdms_guided_filter
     .clk(clk),
     .advance(advance),
     .den(den_12),
-    .recip(recip_14),
+    .recip_fraction(recip_14),
     .shift(shift_14)
   );
 
@@ -418,7 +418,7 @@ module bdms_guided_filter
     .clk(clk),
     .advance(advance),
     .cov(cov_14),
-    .recip(recip_14),
+    .recip_fraction(recip_14),
     .shift(shift_14),
     .sum_guide(guide_14),
     .sum_input(input_14),

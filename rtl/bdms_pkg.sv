@@ -4,6 +4,7 @@ package bdms_pkg;
   localparam int RECIP_ENTRIES = 256;
   localparam int RECIP_INDEX_BITS = $clog2(RECIP_ENTRIES);
   localparam int RECIP_BITS = 14;
+  localparam int RECIP_FRACTION_BITS = RECIP_BITS - 1;
 
   // advances through the shared arithmetic units
   localparam int RECIP_LATENCY = 2;

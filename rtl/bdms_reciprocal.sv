@@ -6,7 +6,7 @@ module bdms_reciprocal
   input  logic                  clk,
   input  logic                  advance,
   input  logic [DEN_BITS-1:0]   den,
-  output logic [RECIP_BITS-1:0] recip,
+  output logic [RECIP_FRACTION_BITS-1:0] recip_fraction,
   output logic [5:0]            shift
 );
 
@@ -55,17 +55,27 @@ module bdms_reciprocal
   end
 
   // table look-up
-  logic [RECIP_BITS-1:0] entry;
+  // Every entry lies in 8192..16383, so its top bit is 1 and only the
+  // fraction below it is stored and passed on. The coefficient puts the one
+  // back as a literal, to avoid a register and a tie net that fans out to
+  // every product bit.
+  for (genvar i = 0; i < RECIP_ENTRIES; i++) begin : g_entry_check
+    if (recip_entry(i) < 8192) begin : g_entry_low
+      $error("reciprocal entry %0d is below 8192", i);
+    end
+  end
 
-  for (genvar position = 0; position < RECIP_BITS; position++) begin : g_column
+  logic [RECIP_FRACTION_BITS-1:0] fraction;
+
+  for (genvar position = 0; position < RECIP_FRACTION_BITS; position++) begin : g_column
     localparam logic [RECIP_ENTRIES-1:0] COLUMN = recip_column(position);
 
-    assign entry[position] = COLUMN[index];
+    assign fraction[position] = COLUMN[index];
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      recip <= entry;
+      recip_fraction <= fraction;
       shift <= shift_normal;
     end
   end

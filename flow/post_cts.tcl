@@ -70,6 +70,7 @@ source flow/early_clock.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source flow/clock_balance.tcl
 source flow/sram_hold.tcl
 estimate_parasitics -placement
 repair_timing_helper

@@ -32,6 +32,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set chains [lsort -integer -index 1 $chains]
 
+# every scan port gets a buffer at its pin, and the chain runs through it
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc port_buffer {block master port input_net output_net} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $master "[string map {[ _ ] {}} [$port getName]]_buffer"]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+
 set old_nets {}
 set lengths {}
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
@@ -65,7 +76,9 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     set path {}
     foreach group [lsort -real -index 0 $ordered] { lappend path {*}[lindex $group 1] }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set scan_input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    port_buffer $block $port_buffer_master $scan_input [$scan_input getNet] $previous
     foreach member $path {
         set flop [lindex $member 0]
         foreach pin {SI SE} {
@@ -94,7 +107,9 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
         lappend old_nets $old_output
         $scan_output disconnect
     }
-    $scan_output connect $previous
+    set output_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+    $scan_output connect $output_net
+    port_buffer $block $port_buffer_master $scan_output $previous $output_net
     lappend lengths [llength $members]
 }
 close $chain_file

@@ -3,6 +3,16 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# the floorplan gave every constant load its own tie, but remove_buffers at
+# global placement hands a removed buffer's loads to the tie that drove it
+# (72 loads on one TIEHIx1 in run 06), so the ties are split again here.
+# the platform's tie settings are not passed to this stage.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout $library/$cell/$port
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # flops to SDFH of the same drive and Vt

@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS   = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/1_synth.odb $(FLOW_RE
 PLACE_INPUTS       = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/scan_swap.tcl
 ROUTE_COMMON_INPUTS = $(FLOW_COMMON_INPUTS) flow/config_route.mk
 CTS_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
-	flow/pre_cts.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/early_clock.tcl flow/sram_hold.tcl constraints/flow.sdc constraints/func.sdc
+	flow/pre_cts.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/early_clock.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/sram_hold.tcl constraints/flow.sdc constraints/func.sdc
 GRT_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
 ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
 FINISH_INPUTS      = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc

@@ -154,3 +154,47 @@ records in runs/.
      - testbench run ``reset``, and every run checks that both outputs
        change only at a rising edge of ``clk``
      - passes; a copy with the plan's asynchronous gate fails it
+   * - F1
+     - serious
+     - The final revision's target of about 55% utilization is 51% times
+       1.08, which grows the macros and taps with the logic. In the frozen
+       core of 62,401 um2 it needs 12.9% more cell area, which only padding
+       could give.
+     - The target is derived from the frozen core: 53.5% for 8% more cell
+       area, with a tolerance of 1 point (Size of the final revision). The
+       outline is held by the die-area goal.
+     - floorplan check with the final revision's target
+     - planned
+   * - F2
+     - minor
+     - A low threshold above one half, a high one below it, or
+       ``low > high`` makes a hard choice of the steeper direction. With
+       ``low`` = 0xC000, ``DH`` = 30, ``DV`` = 70 and ``E`` = 256, ``w`` is
+       89 and ``G = Ev``.
+     - ``low`` is legal from 0x0000 to 0x8000 and ``high`` from 0x8000 to
+       0xFFFF. A write outside leaves the register unchanged and raises the
+       value flag.
+     - testbench case ``final/illegal`` (0x8001 to ``low``, 0x7FFF to
+       ``high``), model test that ``wb`` picks the flatter side for every
+       legal pair
+     - model test passes, and fails on the three illegal pairs of the
+       failing case; testbench case planned on the final revision
+   * - F3
+     - minor
+     - The cell ceiling in Size, 1.5 times 92,000 cells, is stale.
+     - Restated from the sign-off limits, 312,000 cells, with the final
+       revision's planned 155,650 cells against it.
+     - sign-off size check of the final revision
+     - planned
+   * - F4
+     - minor
+     - The field map gives the horizontal green unit's first two macros 48
+       used bits in both revisions, has every unused bit written with 0
+       although the weight fields hold a value while the blend is
+       disabled, and reserves a fifth weight line in
+       ``u_raw/u_mem_3`` that is not needed.
+     - 48 used bits in the base and 64 in the final revision, the weight
+       fields excepted from the zero fill, the fifth line removed.
+     - testbench case ``final/switch`` (blend enable 1 to 0 and 0 to 1
+       between back-to-back frames)
+     - planned

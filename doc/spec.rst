@@ -306,6 +306,19 @@ leave the weight as it is. With ``low = high = 0x8000`` the blend becomes a
 hard choice, with the base revision's mean where ``w`` is 64, which includes
 the sites with ``DH = DV``.
 
+``low`` is legal from 0x0000 to 0x8000 and ``high`` from 0x8000 to 0xFFFF.
+A threshold on the other side of one half would make a hard choice of the
+steeper direction. For example, with ``low`` = 0xC000, ``DH`` = 30,
+``DV`` = 70 and ``E`` = 256, ``S`` is 100 and ``w`` is 89, and
+``512*w`` = 45,568 lies below ``low``, so ``G = Ev`` although the vertical
+sum is the larger. A ``high`` of 0x3000 with ``DH`` = 70 and ``DV`` = 30
+gives ``G = Eh`` in the same way, and so does ``low > high``. Since ``w``
+differs from ``128*DV/S`` by less than 1, it is at least 64 where
+``DV >= DH`` and at most 64 where ``DV <= DH``. Within the legal ranges
+``wb`` is therefore 0 only where ``DV < DH`` and 128 only where
+``DH < DV``. A write of a threshold outside its range leaves the register
+unchanged and raises the value flag (Configuration).
+
 Blend
 ^^^^^
 
@@ -424,8 +437,7 @@ the raw column stream. ``u_gf_h`` delays it to its outputs, beside ``Eh``
 (38 advances behind), and ``u_green`` delays it to its stage 3. The weight
 thus takes 24 registers of 8 bits after the store. Only these four
 lines are needed, because the weight of row ``y-2`` meets the green
-estimates of the same row four lines later. The fifth line that the field map
-reserved in ``u_raw/u_mem_3`` is therefore spare.
+estimates of the same row four lines later.
 
 ``u_green`` blends within its own stages, so that it keeps its latency.
 
@@ -478,12 +490,20 @@ The stages above add the following flip-flops.
 
 At the base revision's ratio of about seven cells per flip-flop this is
 about 6,900 cells, 4.8% of the 144,120 cells of run 06. The size is planned
-at the requirements' estimate of 8% more logic, 155,650 cells. With 8% more
-cell area (1,521 um2) the final revision fills 53.5% of the frozen core of
-295.542 x 211.140 um (62,401 um2), where the base revision fills 51.07%.
-The estimate of the stage plan gives 52.5%. The requirements place the
-final revision near 55%, which the core reaches at 13% more cell area
-(2,452 um2).
+at the requirements' estimate of 8% more logic, 155,650 cells.
+
+The frozen core of 295.542 x 211.140 um has 62,401 um2. The base revision
+fills 51.07% of it with 19,014 um2 of cells, 12,640 um2 of macros and
+214 um2 of taps. The final revision adds cells only, so 8% more cell area
+(1,521 um2) gives 53.5%, and the stage estimate above (4.8%, 913 um2) gives
+52.5%. The figure of about 55% in the Bergelmir-DMS requirements (Final RTL
+drop) is 51% times 1.08, which applies the growth of the logic to the
+macros and taps as well. The core would reach 55% only with 12.9% more cell
+area (2,452 um2), which only padding could give, and the core is not
+padded to reach a figure. The final revision's utilization target is therefore
+53.5%, with a tolerance of 1 point, and the floorplan check holds the
+placed final revision to it. The outline itself is held by the die-area
+goal of the sign-off limits (64,600 to 64,610 um2).
 
 Reset and frame changes
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -558,12 +578,12 @@ format is in the interface document.
      - blend low threshold
      - 15:0
      - 0x0000
-     - any
+     - 0x0000 to 0x8000
    * - 0x07
      - blend high threshold
      - 15:0
      - 0xFFFF
-     - any
+     - 0x8000 to 0xFFFF
    * - 0x08
      - identification, read only
      - 15:0
@@ -581,7 +601,8 @@ format is in the interface document.
      - none
 
 A write of an illegal value, or to a read-only or unmapped address, leaves
-the register as it was and sets the value error flag. The frame count is the
+the register as it was and sets the value error flag. The base revision
+takes any value of the two blend thresholds. The frame count is the
 number of frames whose last pixel has been sent, modulo 65,536.
 
 Pipeline
@@ -776,13 +797,13 @@ Field map
    * - ``u_gf_h/u_mem_0``, ``u_gf_v/u_mem_0``
      - 63:0
      - ``I``, ``p`` lines 1 and 2 (2 x 24), vertical: residual line 1 (13),
-       horizontal: weight lines 1 and 2 (2 x 8)
-     - 61, 48
+       horizontal in the final revision: weight lines 1 and 2 (2 x 8)
+     - vertical 61, horizontal 48 in the base and 64 in the final revision
    * - ``u_gf_h/u_mem_1``, ``u_gf_v/u_mem_1``
      - 63:0
      - ``I``, ``p`` lines 3 and 4 (2 x 24), vertical: residual line 2 (13),
-       horizontal: weight lines 3 and 4 (2 x 8)
-     - 61, 48
+       horizontal in the final revision: weight lines 3 and 4 (2 x 8)
+     - vertical 61, horizontal 48 in the base and 64 in the final revision
    * - ``u_gf_h/u_mem_2``, ``u_gf_v/u_mem_2``
      - 63:0
      - ``a``, ``b`` lines 1 and 2 (2 x 31)
@@ -858,10 +879,14 @@ lines and the filter output of the centre line.
    * - capacity, 4 x 32 and 16 x 64
      - 1,152
 
-Unused and reserved bits are written with 0. In the base revision raw lines
-3 and 4 are written but not read, since only the final revision's gradient
-sums use the whole five-row raw window. Their macro is kept in the base
-revision so that both revisions have the same macros in the same places.
+Unused and reserved bits are written with 0, except the weight fields of
+the final revision. While the blend is disabled these are written with the
+held output of ``u_gradient``, which no pixel reads (Reset and frame
+changes). The base revision writes them with 0.
+
+In the base revision raw lines 3 and 4 are written but not read, since only
+the final revision's gradient sums use the whole five-row raw window. Their
+macro is kept in the base revision so that both revisions have the same macros in the same places.
 
 Reset
 -----
@@ -1004,8 +1029,13 @@ The plan's estimate of 61,000 cells counted the operators alone. The count
 above adds the pipeline registers that cut every multiplier and wide sum to
 the 650 ps stage, the realignment registers of the chained line memories,
 and the position that travels with each stream. Without buffers the
-synthesized netlist has 136,142 cells, within the ceiling of 1.5 times the
-92,000 cells of the sign-off limits.
+synthesized netlist has 136,142 cells.
+
+The specification's ceiling is 312,000 cells (key ``cells`` in
+``signoff/bergelmir_dms.limits.toml``), twice the corrected size of the
+final revision, and the size check of sign-off allows 1.5 times it. The
+base revision's 144,120 cells are 46% of the ceiling, and the final
+revision's planned 155,650 cells (Size of the final revision) are 50%.
 
 Floorplan
 ---------

@@ -4,7 +4,7 @@ import re
 import sys
 from dataclasses import dataclass
 from pathlib import Path
-from typing import Callable
+from typing import Callable, Optional
 
 import numpy as np
 
@@ -240,6 +240,65 @@ def green_plane(M, sites, Gh, Gv, SDh, SDv):
     return np.where(sites.green, M, G)
 
 
+# final revision blend
+
+THRESHOLD_HALF = 0x8000
+
+
+@dataclass(frozen=True)
+class Blend:
+    enable: bool = False
+    low: int = 0x0000
+    high: int = 0xFFFF
+
+    def legal(self):
+        return 0 <= self.low <= THRESHOLD_HALF <= self.high <= 0xFFFF
+
+
+def gradient_sums(M):
+    DH = sum(np.abs(shifted(M, dx + 2, dy) - shifted(M, dx, dy))
+             for dy in range(-2, 3) for dx in range(-2, 1))
+    DV = sum(np.abs(shifted(M, dx, dy + 2) - shifted(M, dx, dy))
+             for dy in range(-2, 1) for dx in range(-2, 3))
+    check("DH", DH, 0, 61_425)
+    check("DV", DV, 0, 61_425)
+    return DH, DV
+
+
+def blend_weight(DH, DV, table):
+    DH = np.asarray(DH, dtype=np.int64)
+    DV = np.asarray(DV, dtype=np.int64)
+    entries = len(table)
+    e = entries.bit_length() - 1
+    S = DH + DV
+    check("S", S, 0, 122_850)
+
+    # S = 0 would index the table below its first entry, and its weight is fixed anyway
+    divisor = np.where(S == 0, 1, S)
+    k = leading_one(divisor)
+    i = ((divisor << e) >> k) - entries
+    product = DV * table[i]
+    check("DV*R", product, 0, (1 << 30) - 1)
+    w = np.where(S == 0, 64, (product + (1 << (k + 6))) >> (k + 7))
+    check("w", w, 0, 128)
+    return w
+
+
+def threshold_weight(w, low, high):
+    w = np.asarray(w, dtype=np.int64)
+    scaled = 512 * w
+    return np.select([scaled < low, scaled > high], [0, 128], w)
+
+
+def blend_green(M, sites, Eh, Ev, wb):
+    difference = Eh - Ev
+    check("Eh-Ev", difference, *signed(13))
+    product = wb * difference
+    check("wb*(Eh-Ev)", product, *signed(21))
+    G = Ev + ((product + 64) >> 7)
+    return np.where(sites.green, M, G)
+
+
 # chroma
 
 def interpolate(plane, sites, colour):
@@ -278,7 +337,8 @@ def add_back(M, sites, qR, qB, uR, uB):
 
 # frame
 
-def demosaic_planes(frame, cfa=0, eps_green=64, eps_chroma=64, entries=None, table=None):
+def demosaic_planes(frame, cfa=0, eps_green=64, eps_chroma=64, entries=None, table=None,
+                    blend=None):
     M = np.asarray(frame, dtype=np.int64)
     height, width = M.shape
     check("M", M, 0, SAMPLE_MAX)
@@ -286,6 +346,9 @@ def demosaic_planes(frame, cfa=0, eps_green=64, eps_chroma=64, entries=None, tab
         raise ValueError(f"CFA code {cfa}")
     if not (0 <= eps_green <= 0xFFFF and 0 <= eps_chroma <= 0xFFFF):
         raise ValueError(f"epsilon {eps_green}, {eps_chroma} outside 16 bits")
+    blend = blend or Blend()
+    if not blend.legal():
+        raise ValueError(f"blend thresholds {blend.low:#06x}, {blend.high:#06x} are not legal")
     if table is None:
         table = reciprocal_table(entries or package_entries())
     table = np.asarray(table, dtype=np.int64)
@@ -310,8 +373,16 @@ def demosaic_planes(frame, cfa=0, eps_green=64, eps_chroma=64, entries=None, tab
 
     SDh = gradient_sum(planes["gf_h_g"])
     SDv = gradient_sum(planes["gf_v_g"])
-    G = green_plane(M, sites, estimates["h"], estimates["v"], SDh, SDv)
-    planes.update(SDh=SDh, SDv=SDv, G=G)
+    planes.update(SDh=SDh, SDv=SDv)
+    if blend.enable:
+        DH, DV = gradient_sums(M)
+        w = blend_weight(DH, DV, table)
+        wb = threshold_weight(w, blend.low, blend.high)
+        G = blend_green(M, sites, estimates["h"], estimates["v"], wb)
+        planes.update(DH=DH, DV=DV, w=w, wb=wb)
+    else:
+        G = green_plane(M, sites, estimates["h"], estimates["v"], SDh, SDv)
+    planes["G"] = G
 
     Rt, Bt = tentative_chroma(M, sites)
     planes.update(Rt=Rt, Bt=Bt)
@@ -329,8 +400,8 @@ def demosaic_planes(frame, cfa=0, eps_green=64, eps_chroma=64, entries=None, tab
     return planes
 
 
-def demosaic(frame, cfa=0, eps_green=64, eps_chroma=64, entries=None, table=None):
-    planes = demosaic_planes(frame, cfa, eps_green, eps_chroma, entries, table)
+def demosaic(frame, cfa=0, eps_green=64, eps_chroma=64, entries=None, table=None, blend=None):
+    planes = demosaic_planes(frame, cfa, eps_green, eps_chroma, entries, table, blend)
     return planes["R"], planes["G"], planes["B"]
 
 
@@ -342,6 +413,8 @@ class Frame:
     cfa: int = 0
     eps_green: int = 64
     eps_chroma: int = 64
+    # None sends no blend packet, and the frame runs with the blend disabled
+    blend: Optional[Blend] = None
 
     @property
     def width(self):
@@ -353,7 +426,15 @@ class Frame:
 
     def run(self, entries=None, table=None):
         return demosaic_planes(self.samples, self.cfa, self.eps_green, self.eps_chroma,
-                               entries, table)
+                               entries, table, self.blend)
+
+
+def blend_text(blend):
+    if blend is None:
+        return ""
+    if not blend.enable:
+        return f", blend off ({blend.low:04x}, {blend.high:04x})"
+    return f", blend {blend.low:04x} to {blend.high:04x}"
 
 
 def write_words(path, words):
@@ -374,7 +455,14 @@ def write_case(path, frames):
             raise ValueError(f"frame of {frame.width} x {frame.height} has no legal register setting")
         words.append((frame.width << 48) | (frame.height << 32)
                      | (frame.eps_green << 16) | frame.eps_chroma)
-        words.append(frame.cfa)
+        settings = frame.cfa
+        if frame.blend is not None:
+            if not frame.blend.legal():
+                raise ValueError(f"blend thresholds {frame.blend.low:#06x}, {frame.blend.high:#06x} "
+                                 f"have no legal register setting")
+            settings |= (1 << 2) | (int(frame.blend.enable) << 3)
+            settings |= (frame.blend.low << 16) | (frame.blend.high << 32)
+        words.append(settings)
         words.extend(int(sample) for sample in frame.samples.reshape(-1))
     write_words(path, words)
 
@@ -388,14 +476,20 @@ def read_case(path):
         header = words[position]
         width = (header >> 48) & 0xFFFF
         height = (header >> 32) & 0xFFFF
-        cfa = words[position + 1] & 0x3
+        settings = words[position + 1]
+        cfa = settings & 0x3
+        blend = None
+        if settings & (1 << 2):
+            blend = Blend(enable=bool(settings & (1 << 3)), low=(settings >> 16) & 0xFFFF,
+                          high=(settings >> 32) & 0xFFFF)
         position += 2
         samples = np.array(words[position:position + width * height], dtype=np.int64)
         if samples.size != width * height:
             raise ValueError(f"{path} ends inside frame {len(frames)}")
         position += width * height
         frames.append(Frame(samples=(samples & 0xFFF).reshape(height, width), cfa=cfa,
-                            eps_green=(header >> 16) & 0xFFFF, eps_chroma=header & 0xFFFF))
+                            eps_green=(header >> 16) & 0xFFFF, eps_chroma=header & 0xFFFF,
+                            blend=blend))
     return frames
 
 
@@ -434,7 +528,7 @@ def main():
         if arguments.dump:
             dump_planes(planes, arguments.dump / f"frame{number}")
         print(f"frame {number}: {frame.width} x {frame.height}, CFA {frame.cfa}, "
-              f"eps {frame.eps_green}/{frame.eps_chroma}")
+              f"eps {frame.eps_green}/{frame.eps_chroma}{blend_text(frame.blend)}")
     if arguments.dump:
         np.savetxt(arguments.dump / "R_table.txt", reciprocal_table(entries), fmt="%d")
     if arguments.expect:

@@ -119,6 +119,10 @@ module bdms_tb;
   int frame_cfa [MAX_FRAMES];
   int frame_eps_green [MAX_FRAMES];
   int frame_eps_chroma [MAX_FRAMES];
+  bit frame_blend_written [MAX_FRAMES];
+  int frame_blend_enable [MAX_FRAMES];
+  int frame_blend_low [MAX_FRAMES];
+  int frame_blend_high [MAX_FRAMES];
 
   // source
   typedef struct packed {
@@ -628,8 +632,14 @@ module bdms_tb;
       frame_eps_green[f] = int'(case_words[offset][31:16]);
       frame_eps_chroma[f] = int'(case_words[offset][15:0]);
       frame_cfa[f] = int'(case_words[offset + 1][1:0]);
+      frame_blend_written[f] = case_words[offset + 1][2];
+      frame_blend_enable[f] = int'(case_words[offset + 1][3]);
+      frame_blend_low[f] = int'(case_words[offset + 1][31:16]);
+      frame_blend_high[f] = int'(case_words[offset + 1][47:32]);
       if (frame_width[f] < 8 || frame_width[f] > 256 || frame_width[f] % 2 != 0 || frame_height[f] < 8 ||
-          frame_height[f] > 32767 || case_words[offset + 1][63:2] != 0)
+          frame_height[f] > 32767 || case_words[offset + 1][63:48] != 0 || case_words[offset + 1][15:4] != 0 ||
+          (!frame_blend_written[f] && case_words[offset + 1][47:3] != 0) ||
+          (frame_blend_written[f] && (frame_blend_low[f] > 'h8000 || frame_blend_high[f] < 'h8000)))
         abort($sformatf("%s frame %0d header %016h %016h", path, f, case_words[offset], case_words[offset + 1]));
       if (offset + 2 + frame_width[f] * frame_height[f] > CASE_WORDS)
         abort($sformatf("%s frame %0d does not fit the bench arrays", path, f));
@@ -749,8 +759,16 @@ module bdms_tb;
     return budget;
   endfunction
 
+  // the blend registers follow in the same packet only where the case sets them
   task automatic push_settings(int f);
-    push_write(ADDR_WIDTH, '{frame_width[f], frame_height[f], frame_cfa[f], frame_eps_green[f], frame_eps_chroma[f]});
+    if (frame_blend_written[f]) begin
+      push_write(ADDR_WIDTH, '{frame_width[f], frame_height[f], frame_cfa[f], frame_eps_green[f], frame_eps_chroma[f],
+                               frame_blend_enable[f], frame_blend_low[f], frame_blend_high[f]});
+      shadow[ADDR_BLEND_ENABLE] = frame_blend_enable[f];
+      shadow[ADDR_BLEND_LOW] = frame_blend_low[f];
+      shadow[ADDR_BLEND_HIGH] = frame_blend_high[f];
+    end else
+      push_write(ADDR_WIDTH, '{frame_width[f], frame_height[f], frame_cfa[f], frame_eps_green[f], frame_eps_chroma[f]});
     shadow[ADDR_WIDTH] = frame_width[f];
     shadow[ADDR_HEIGHT] = frame_height[f];
     shadow[ADDR_CFA] = frame_cfa[f];
@@ -976,7 +994,7 @@ module bdms_tb;
     read_all_registers();
 
     // legal values read back
-    push_write(ADDR_WIDTH, '{256, 32767, 3, 'hFFFF, 0, 1, 'h1234, 'h5678});
+    push_write(ADDR_WIDTH, '{256, 32767, 3, 'hFFFF, 0, 1, 'h1234, 'hD678});
     shadow[ADDR_WIDTH] = 256;
     shadow[ADDR_HEIGHT] = 32767;
     shadow[ADDR_CFA] = 3;
@@ -984,7 +1002,7 @@ module bdms_tb;
     shadow[ADDR_EPS_CHROMA] = 0;
     shadow[ADDR_BLEND_ENABLE] = 1;
     shadow[ADDR_BLEND_LOW] = 'h1234;
-    shadow[ADDR_BLEND_HIGH] = 'h5678;
+    shadow[ADDR_BLEND_HIGH] = 'hD678;
     read_all_registers();
     write_check(ADDR_WIDTH, 8, 1'b1);
     write_check(ADDR_HEIGHT, 8, 1'b1);
@@ -1280,7 +1298,184 @@ module bdms_tb;
     wait_all_done(frame_budget(next, next));
     read_check(ADDR_FRAME_COUNT, 1);
     read_check(ADDR_FLAGS, 0);
+
+    // the sweep has no random part and runs with one seed
+    if (seed % 2 == 1)
+      reset_sweep(frames - 1);
     test_mode_reset();
+  endtask
+
+  // A reset after each advance from input position 12*W to the one that
+  // loads output pixel (0, 0), each followed by the same frame. Stalls are
+  // off, since they would move the advance at which the reset acts.
+  task automatic reset_sweep(int f);
+    int first;
+    int waited;
+
+    source_gap_percent = 0;
+    sink_drop_percent = 0;
+    first = 12 * frame_width[f];
+    push_settings(f);
+    push_frame(f);
+    for (int count = first; count <= first + LATENCY; count++) begin
+      waited = 0;
+      while (in_state == IN_IDLE || in_position < count) begin
+        tick();
+        if (++waited > frame_budget(f, f))
+          abort($sformatf("reset sweep did not reach advance %0d", count));
+      end
+      apply_reset({OP_READ, 4'h0, 8'(ADDR_FRAME_COUNT)}, 2'b10, 1'b1);
+      expect_status(ADDR_FRAME_COUNT, 0);
+      push_settings(f);
+      push_frame(f);
+    end
+    wait_all_done(frame_budget(f, f));
+    read_check(ADDR_FRAME_COUNT, 1);
+  endtask
+
+  // final revision cases, covers F2 and F4
+  task automatic test_final();
+    string only = "";
+    string plain [] = '{"flat", "edges", "extremes", "zero_sum", "thresholds", "half"};
+
+    void'($value$plusargs("case=%s", only));
+    foreach (plain[i])
+      if (only == "" || only == plain[i])
+        run_case({"final/", plain[i]});
+    if (only == "" || only == "illegal")
+      final_illegal();
+    if (only == "" || only == "switch")
+      final_switch();
+    if (only == "" || only == "widths")
+      final_widths();
+    if (only == "" || only == "midframe")
+      final_midframe();
+    if (only == "" || only == "reset")
+      final_reset();
+    read_check(ADDR_FLAGS, pending_flags);
+  endtask
+
+  // thresholds on the wrong side of one half are refused, before and inside a frame
+  task automatic final_illegal();
+    int pixels;
+
+    load_case("final/illegal");
+    pixels = frame_width[0] * frame_height[0];
+    push_settings(0);
+    settle();
+    write_check(ADDR_BLEND_LOW, 'h8001, 1'b0);
+    write_check(ADDR_BLEND_HIGH, 'h7FFF, 1'b0);
+    write_check(ADDR_BLEND_LOW, 'hFFFF, 1'b0);
+    write_check(ADDR_BLEND_HIGH, 'h0000, 1'b0);
+    push_write(ADDR_BLEND_LOW, '{'h8001, 'h7FFF});
+    pending_flags |= FLAG_VALUE;
+    settle();
+    read_check(ADDR_BLEND_LOW, shadow[ADDR_BLEND_LOW]);
+    read_check(ADDR_BLEND_HIGH, shadow[ADDR_BLEND_HIGH]);
+
+    // one half is legal on both sides
+    write_check(ADDR_BLEND_LOW, 'h8000, 1'b1);
+    write_check(ADDR_BLEND_HIGH, 'h8000, 1'b1);
+    push_write(ADDR_BLEND_LOW, '{frame_blend_low[0], frame_blend_high[0]});
+    shadow[ADDR_BLEND_LOW] = frame_blend_low[0];
+    shadow[ADDR_BLEND_HIGH] = frame_blend_high[0];
+
+    push_pixels(0, 0, pixels / 2);
+    push_write(ADDR_BLEND_HIGH, '{'h7FFF});
+    pending_flags |= FLAG_VALUE;
+    push_pixels(0, pixels / 2, pixels);
+    wait_all_done(frame_budget(0, 0));
+    read_check(ADDR_BLEND_HIGH, frame_blend_high[0]);
+    read_check(ADDR_BLEND_LOW, frame_blend_low[0]);
+  endtask
+
+  // back-to-back frames, each with the next frame's settings sent after its first pixel
+  task automatic final_switch();
+    load_case("final/switch");
+    push_settings(0);
+    for (int f = 0; f < frames; f++) begin
+      push_pixel(f, 0);
+      if (f + 1 < frames)
+        push_settings(f + 1);
+      push_pixels(f, 1, frame_width[f] * frame_height[f]);
+    end
+    wait_all_done(frame_budget(0, frames - 1));
+  endtask
+
+  // W = 8 and W = 256 under stalls on both streams
+  task automatic final_widths();
+    source_gap_percent = 20;
+    source_gap_max = 2;
+    sink_drop_percent = 20;
+    run_case("final/widths");
+    source_gap_percent = 0;
+    sink_drop_percent = 0;
+  endtask
+
+  // A decoy blend setting in the middle of each frame, then the next frame's
+  // settings in its last line. Neither may reach the frame that carries them.
+  task automatic final_midframe();
+    int width;
+    int pixels;
+    int decoy;
+    int last_line;
+
+    load_case("final/midframe");
+    push_settings(0);
+    for (int f = 0; f < frames; f++) begin
+      width = frame_width[f];
+      pixels = width * frame_height[f];
+      decoy = (frame_height[f] / 2) * width + random_range(0, 1, width - 2);
+      last_line = pixels - width + random_range(0, 1, width - 2);
+      push_pixels(f, 0, decoy);
+      push_write(ADDR_BLEND_ENABLE, '{1 - frame_blend_enable[f], 'h8000, 'h8000});
+      push_pixels(f, decoy, last_line);
+      if (f + 1 < frames)
+        push_settings(f + 1);
+      else
+        push_settings(f);
+      push_pixels(f, last_line, pixels);
+    end
+    wait_all_done(frame_budget(0, frames - 1));
+    read_check(ADDR_BLEND_ENABLE, frame_blend_enable[frames - 1]);
+  endtask
+
+  // Resets in the input and in the output of a blended frame. The same samples
+  // then go without a blend packet and must give the base revision's output.
+  task automatic final_reset();
+    int pixels;
+    int trigger;
+    int waited;
+
+    load_case("final/reset");
+    pixels = frame_width[0] * frame_height[0];
+    for (int phase = 0; phase < 2; phase++) begin
+      push_settings(0);
+      push_frame(0);
+      trigger = (phase == 0) ? random_range(0, pixels / 4, 3 * pixels / 4) : random_range(0, 1, pixels - 2);
+      if (phase == 0)
+        $display("reset after %0d input pixels of a blended frame", trigger);
+      else
+        $display("reset after %0d output pixels of a blended frame", trigger);
+      waited = 0;
+      while (phase == 0 ? (in_state == IN_IDLE || in_pixels < trigger) : (!out_have_frame || out_index < trigger)) begin
+        tick();
+        if (++waited > frame_budget(0, 0))
+          abort("reset trigger not reached");
+      end
+      tick(random_range(0, 0, 3));
+      apply_reset({OP_READ, 4'h0, 8'(ADDR_BLEND_ENABLE)}, 2'b10, 1'b1);
+      expect_status(ADDR_BLEND_ENABLE, 0);
+      wait_status(STATUS_WAIT + 40);
+      read_check(ADDR_BLEND_LOW, 'h0000);
+      read_check(ADDR_BLEND_HIGH, 'hFFFF);
+    end
+    for (int f = 1; f < frames; f++) begin
+      push_settings(f);
+      push_frame(f);
+    end
+    wait_all_done(frame_budget(1, frames - 1));
+    read_check(ADDR_FRAME_COUNT, frames - 1);
   endtask
 
   // in test mode reset bypasses the synchronizer and acts on the next edge, R14
@@ -1331,6 +1526,7 @@ module bdms_tb;
       "images": test_images();
       "config": test_config();
       "reset": test_reset();
+      "final": test_final();
       default: abort({"unknown test ", test_name});
     endcase
     tick(20);

@@ -10,6 +10,7 @@ all: bench
 
 include model/model.mk
 include flow/flow.mk
+include eco/eco.mk
 
 # model and cases
 test-model:
@@ -35,19 +36,68 @@ reset-xcheck-test:
 
 # shift through every scan chain of the final netlist, and the check of that
 # run on broken copies (about ten minutes, outside continuous integration)
-scan-shift: finish
-	scripts/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v $(BUILD)/scan_shift
+scan-shift: eco
+	scripts/scan_shift/run.sh $(ECO_RESULTS)/6_final.v $(BUILD)/scan_shift
 
-scan-shift-test: finish
-	FLOW_RESULTS=$(FLOW_RESULTS) tests/flow/scan_shift_fails.sh $(FLOW_RESULTS)/6_final.v $(BUILD)/scan_shift_test
+scan-shift-test: eco
+	FLOW_RESULTS=$(ECO_RESULTS) tests/flow/scan_shift_fails.sh $(ECO_RESULTS)/6_final.v $(BUILD)/scan_shift_test
 
 # continuous integration
-ci: test-model check-cases bench mutants reset-xcheck reset-xcheck-test early check-floorplan check-floorplan-test
+# the flow, the bench and the mutants run side by side on the machine's 15
+# cores. the early run (at most six STA sessions of one thread) and the
+# floorplan checks follow placement within the flow's share, and the short
+# checks follow the bench in its lane.
+CI_FLOW_CORES ?= 8
+CI_BENCH_JOBS ?= 3
+CI_MUTANT_JOBS ?= 4
+CI_LOGS = $(BUILD)/ci
+CI_PARTS = cases place early check-floorplan check-floorplan-test test-model check-cases bench reset-xcheck \
+	reset-xcheck-test mutants
+
+# cases are written once ahead of the lanes and skipped in them (-o cases),
+# since two lanes writing them at once would collide. every part gets -j1
+# because a flow stage hands its make several goals that must run in order.
+ci:
+	@set -o pipefail; start=$$SECONDS; rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	part() { \
+		local target=$$1 begin=$$SECONDS; shift; \
+		if $(MAKE) --no-print-directory -j1 FLOW_CORES=$(CI_FLOW_CORES) $$target "$$@" 2>&1 \
+				| tee $(CI_LOGS)/$$target.log | sed -u "s/^/$$target | /"; then \
+			echo "$$target passed in $$((SECONDS - begin)) s" | tee -a $(CI_LOGS)/results; \
+		else \
+			echo "$$target FAILED in $$((SECONDS - begin)) s, log in $(CI_LOGS)/$$target.log" | tee -a $(CI_LOGS)/results; \
+			return 1; \
+		fi; \
+	}; \
+	part cases; \
+	{ \
+		if part place; then \
+			part early & \
+			{ part check-floorplan; part check-floorplan-test; } & \
+			wait; \
+		else \
+			echo "early, check-floorplan and check-floorplan-test not run without a placement" | tee -a $(CI_LOGS)/results; \
+		fi; \
+	} & \
+	{ \
+		for target in test-model check-cases bench reset-xcheck reset-xcheck-test; do \
+			part $$target -o cases SIGNOFF_JOBS=$(CI_BENCH_JOBS); \
+		done; \
+	} & \
+	part mutants -o cases SIGNOFF_JOBS=$(CI_MUTANT_JOBS) & \
+	wait; \
+	failed=""; \
+	for target in $(CI_PARTS); do \
+		grep -q "^$$target passed " $(CI_LOGS)/results || failed="$$failed $$target"; \
+	done; \
+	echo "ci took $$((SECONDS - start)) s"; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	echo "ci passed, $(words $(CI_PARTS)) parts"
 
 # full sign-off from a clean checkout: the flow to GDS, the sign-off tool and
 # the project's own checks. every part runs even when one before it fails.
 # RECORD=--record renews runs/signoff.csv.
-signoff: finish
+signoff: eco
 	@failed=""; \
 	for target in signoff-run scan-shift reset-xcheck check-final clock-report; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \

@@ -120,7 +120,10 @@ records in runs/.
        and an estimate added on top counts twice.
      - The drop analysis uses the Liberty figures alone.
      - sign-off power and IR checks
-     - not run
+     - passes in run 06 at the Liberty figures (about 3.2 mW a macro,
+       against the estimates of 2.5 and 1.5 mW): 0.80% on VDD and 0.71%
+       on VSS. The figures are estimates, since the SRAM views are typical
+       only.
    * - R14
      - minor
      - The reset bypass in test mode is timed only at the shift clock.

@@ -37,8 +37,11 @@ proc leaf_buffers {net} {
 # It moves to the nearest leaf below that net, which costs it one buffer of
 # insertion delay. One with no leaf below its net, such as a register hung
 # straight on a clock gate, gets a buffer of its own beside it.
-set slew_target 70
-set slew_buffers 0
+# post_cts.tcl is sourced inside a procedure, so what the procedure below
+# shares lives in the global namespace
+set ::slew_target 70
+set ::slew_buffers 0
+set ::dbu $dbu
 proc repair_clock_pin_slew {} {
     global slew_target slew_buffers dbu
     set moved 0
@@ -129,7 +132,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         set driver [[$clock getNet] getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         set driver_input [get_pins [[$driver getInst] getName]/A]
-        if {[get_property $driver_input slew_max] > $slew_target - 20} continue
+        if {[get_property $driver_input slew_max] > $::slew_target - 20} continue
         lassign [pin_location $clock] x y
         lassign [[$driver getInst] getLocation] driver_x driver_y
         if {abs($driver_x - $x) + abs($driver_y - $y) > 20 * $dbu} continue

@@ -11,3 +11,4 @@ export HOLD_SLACK_MARGIN      = 5
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = flow/grt_layers.tcl

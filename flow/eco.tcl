@@ -1,13 +1,12 @@
-# timing and slew repair on the routed database with extracted parasitics.
-# the nets that the repair touches are routed again, and the result is
-# written as the fill stage of the eco variant, from which the flow writes
-# the final database, netlist and GDS.
+# timing and slew repair on the routed database with the parasitics that
+# sign-off extracts from it. the nets that the repair touches are routed
+# again, and the result is written as the fill stage of the eco variant,
+# from which the flow writes the final database, netlist and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 set block [ord::get_db_block]
 
 proc eco_report {stage} {

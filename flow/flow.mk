@@ -8,9 +8,9 @@ FLOW_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 is barred because it has no scan twin.
-# detailed routing is most of the run and has the machine to itself, so it
-# gets more threads. the count is fixed, since the router's result depends
-# on it.
+# every stage runs on 8 threads, detailed routing too. the count is fixed,
+# since the router's result depends on it. run 06 routed on 12 and peaked at
+# 47.8 GB, the machine's whole memory.
 FLOW_CORES ?= 8
 FLOW_SETTINGS = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
@@ -24,12 +24,11 @@ PLACE_INPUTS       = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb $(FLO
 ROUTE_COMMON_INPUTS = $(FLOW_COMMON_INPUTS) flow/config_route.mk
 CTS_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	flow/pre_cts.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/early_clock.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/sram_hold.tcl constraints/flow.sdc constraints/func.sdc
-GRT_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc
+GRT_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/grt_layers.tcl
 ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
 FINISH_INPUTS      = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/bergelmir_dms/eco
-ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
-	flow/eco.tcl
+ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco.tcl
 
 # a stage runs again only when the digest of its inputs and settings differs
 # from the one recorded after its last run, so a new date alone changes nothing
@@ -39,40 +38,46 @@ define flow_stage
 	if [ -e $(3) ] && [ "$$digest" = "$$(cat $(FLOW_DIGESTS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged, keeping $(3)"; \
 	else \
-		rm -f $(FLOW_DIGESTS)/$(1) && $(ORFS) $(4) && echo "$$digest" > $(FLOW_DIGESTS)/$(1); \
+		rm -f $(FLOW_DIGESTS)/$(1) && $(4) && echo "$$digest" > $(FLOW_DIGESTS)/$(1); \
 	fi
 endef
 
 .PHONY: synth floorplan place cts grt route finish eco early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
 
 synth:
-	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
-	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan)
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-place)
+	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) do-place)
 
 cts: place
-	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,do-cts)
+	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(ORFS) do-cts)
 
 grt: cts
-	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,do-grt)
+	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-grt)
 
-route: private FLOW_CORES = 12
+# glibc gives each router thread its own heap arenas and returns little of
+# them, so the arenas are capped. this changes no routing result.
+route: export MALLOC_ARENA_MAX = 4
 route: grt
-	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 finish: route
-	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds)
+	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
 
-# repair on the routed database, then the final report and GDS of the eco
-# variant
-eco: private FLOW_CORES = 12
+# repair on the routed database with the parasitics that sign-off extracts
+# from it, then the final report and GDS of the eco variant, which
+# sign-off reads
+ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
+eco: export MALLOC_ARENA_MAX = 4
 eco: finish
-	$(call flow_stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-		ECO_RESULTS=$(ECO_RESULTS) && $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
+	$(call flow_stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,\
+		signoff run $(CONFIG) -D layout=base --only parasitics -j $(FLOW_CORES) --out $(ECO_PARASITICS) && \
+		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(ECO_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics && \
+		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
 early: place
 	signoff run signoff/bergelmir_dms.toml -D design_json=$(DESIGN_JSON) --early $(FLOW_RESULTS)/3_place.odb \
@@ -88,17 +93,24 @@ check-floorplan: $(FLOW_BUILD)/settings.txt
 	CHECK_SETTINGS=$(FLOW_BUILD)/settings.txt INTERFACE_TABLE=doc/interface.rst \
 		openroad -no_init -no_splash -threads 8 -exit flow/check_floorplan.tcl
 
-# the same targets held on the final layout
-check-final: finish $(FLOW_BUILD)/settings.txt
-	CHECK_DATABASE=$(FLOW_RESULTS)/6_final.odb CHECK_SYNTHESIS=$(FLOW_RESULTS)/1_synth.odb \
+# the same targets held on the final layout, after the eco stage
+check-final: eco $(FLOW_BUILD)/settings.txt
+	CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_SYNTHESIS=$(FLOW_RESULTS)/1_synth.odb \
 	CHECK_SETTINGS=$(FLOW_BUILD)/settings.txt INTERFACE_TABLE=doc/interface.rst \
 		openroad -no_init -no_splash -threads 8 -exit flow/check_floorplan.tcl
 
-# clock arrivals, one corner in each session
+# clock arrivals, one mode and corner in each session, on the eco variant's
+# final layout unless CLOCK_VARIANT and CLOCK_STAGE name another
 CLOCK_STAGE ?= 6_final
+CLOCK_VARIANT ?= eco
+# the typical corner exists only here, so its libraries are named here, to
+# be expanded inside the flow's make
 clock-report:
-	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_slow CLOCK_STAGE=$(CLOCK_STAGE) CORNERS=slow
-	$(ORFS) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_fast CLOCK_STAGE=$(CLOCK_STAGE) CORNERS=fast
+	for mode in func shift; do for corner in slow typ fast; do \
+		$(ORFS) FLOW_VARIANT=$(CLOCK_VARIANT) run RUN_SCRIPT=flow/report_clock.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$$corner \
+			CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_MODE=$$mode CORNERS=$$corner \
+			TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
+	done; done
 
 check-floorplan-test: $(FLOW_BUILD)/settings.txt
 	FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(FLOW_RESULTS) tests/flow/check_floorplan_fails.sh

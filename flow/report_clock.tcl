@@ -1,8 +1,14 @@
-# clock insertion delay and skew at the registers and the SRAMs, at the one
-# corner that the session loads
+# clock insertion delay and skew at the registers and the SRAMs, and the
+# arrival at every register on a port path, for one mode and the one corner
+# that the session loads
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(CLOCK_STAGE)
-load_design $stage.odb $stage.sdc
+set mode $::env(CLOCK_MODE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+source $::env(LAYER_PARASITICS_FILE)
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
     read_spef $spef
@@ -14,7 +20,6 @@ if {[llength $corner_name] != 1} { error "one corner per session, not '$corner_n
 
 # pin properties are read from the timing graph, which a read SPEF leaves
 # unbuilt (a property query then crashes), so timing is updated first
-set_propagated_clock [all_clocks]
 report_worst_slack -max
 
 proc arrival {pin min_max} {
@@ -25,7 +30,7 @@ proc arrival {pin min_max} {
 
 # late and early arrival at every clock pin of a register or SRAM
 set groups {registers {} sram {}}
-set report [open $::env(REPORTS_DIR)/clock_${stage}_$corner_name.rpt w]
+set report [open $::env(REPORTS_DIR)/clock_${stage}_${mode}_$corner_name.rpt w]
 foreach pin [get_pins -hierarchical {*/CLK */clk}] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
@@ -52,7 +57,7 @@ proc summary {name values} {
         [expr {[lindex $late end] - [lindex $early 0]}]]
 }
 
-utl::report "clock arrivals at $stage, corner $corner_name"
+utl::report "clock arrivals at $stage, mode $mode, corner $corner_name"
 dict for {name values} $groups {
     if {![llength $values]} { error "no $name clock pins found" }
     summary $name $values
@@ -60,3 +65,20 @@ dict for {name values} $groups {
 summary all [concat {*}[dict values $groups]]
 report_clock_skew -setup
 report_clock_skew -hold
+
+# registers on port paths, against their mean late arrival
+source flow/port_registers.tcl
+set pins [port_register_clock_pins]
+set arrivals [lmap pin $pins { arrival $pin max }]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set window [expr {0.05 * [get_property [get_clocks clk] period]}]
+set report [open $::env(REPORTS_DIR)/port_clock_${stage}_${mode}_$corner_name.rpt w]
+set outside 0
+foreach pin $pins arrival $arrivals {
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) > $window} { incr outside }
+    puts $report [format "%8.1f %+7.1f %s" $arrival $offset [get_full_name $pin]]
+}
+close $report
+utl::report [format "clock port registers %d, arrival %.1f to %.1f ps, mean %.1f ps, %d beyond %.2f ps of the mean" \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $outside $window]

@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 design_json = "design.json"
+layout = "eco"
 
 [files]
 synth = "build/flow/results/asap7/bergelmir_dms/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bergelmir_dms/base/6_final.odb"
-gds = "build/flow/results/asap7/bergelmir_dms/base/6_final.gds"
+odb = "build/flow/results/asap7/bergelmir_dms/$layout/6_final.odb"
+gds = "build/flow/results/asap7/bergelmir_dms/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -37,7 +37,7 @@ runs/signoff.csv.
 | global route | no overflow | 0 overflow, 14.6% of tracks | runs/06 |
 | detailed route | no violation | 0 violations | runs/06 |
 | SLVT share | at most 32% of cells | 21.6% | runs/06 |
-| IR drop | within 3% per rail | 0.80% VDD (5.6 mV), 0.71% VSS (5.0 mV), static, at the workload's power (sign-off) | runs/06 |
+| IR drop | within 3% per rail | 0.80% VDD (5.6 mV), 0.71% VSS (5.0 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/06 |
 | power | | 196 mW on the workload (sign-off, TT) | runs/06 |
 | DRC and LVS | clean | 0 violations and 0 LVS faults (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/06 |
 | signal layers | M1 to M7 | M2 to M7, held by `make check-final` | runs/06 |
@@ -84,6 +84,12 @@ installs the Python packages from the distribution.
     make early          # signoff run --early on the placed database
     make check-floorplan
     make scan-shift-test reset-xcheck-test check-floorplan-test   # the own checks on broken inputs
+
+`make ci` runs the flow to placement, the testbench and the mutants side by
+side on 15 threads, shared out by CI_FLOW_CORES, CI_BENCH_JOBS and
+CI_MUTANT_JOBS. It takes about 27 minutes, nearly all of it synthesis and
+placement. Every part runs to the end even when another fails, each writes
+its log to build/ci, and the last lines name the parts that failed.
 
 `build/` is where every result goes. It can be a link to a folder outside
 the checkout; a stage runs again only when the content of its inputs

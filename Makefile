@@ -11,6 +11,7 @@ all: bench
 include model/model.mk
 include flow/flow.mk
 include eco/eco.mk
+include flow/compare.mk
 
 # model and cases
 test-model:

@@ -340,6 +340,27 @@ $synchronizer_flops plain and $scan_in_synchronizer scan flops in it, $gates clo
 $state, SCAN_CHAIN_COUNT $setting (target $chain_target)"
 }
 
+# tie cells, one beside each constant input, so that no tie net fans out.
+# the SI and SE ties that scan_swap.tcl leaves until stitching are counted
+# apart.
+attempt ties {
+    set ties 0
+    set placeholders 0
+    set wide {}
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        if {[string match scan_tie_* [$inst getName]]} { incr placeholders; continue }
+        incr ties
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+            if {$loads > 1} { lappend wide "[$inst getName] ($loads loads)" }
+        }
+    }
+    verdict ties [expr {$ties > 0 && ![llength $wide]}] \
+        "$ties tie cells, [llength $wide] with more than one load [lrange $wide 0 2], $placeholders scan placeholders"
+}
+
 # threshold voltage mix
 attempt vt {
     set slvt 0

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # flow/check_floorplan.tcl passes on the placed design and must fail on a
-# copy of the settings with M8 as the top routing layer and on a database
-# with one input pin moved to the north edge
+# copy of the settings with M8 as the top routing layer, on a database
+# with one input pin moved to the north edge, and on one with a tie cell
+# that drives two loads
 set -u
 
 build=${FLOW_BUILD:-build/flow}
@@ -54,6 +55,35 @@ elif run_check "$work/moved_pin.odb" "$build/settings.txt" "$work/pin.log"; then
 else
     grep -q '^pins *FAIL' "$work/pin.log"
     outcome $? "a stream pin on the north edge fails the pin check ($work/pin.log)"
+fi
+
+rm -f "$work/wide_tie.odb"
+cat > "$work/wide_tie.tcl" <<TCL
+read_db $results/3_place.odb
+set block [ord::get_db_block]
+set first ""
+foreach inst [\$block getInsts] {
+    if {![string match TIELO* [[\$inst getMaster] getName]] || [string match scan_tie_* [\$inst getName]]} continue
+    set output [lindex [lmap iterm [\$inst getITerms] { if {[\$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set load [lindex [lmap iterm [[\$output getNet] getITerms] { if {[\$iterm isOutputSignal]} continue; set iterm }] 0]
+    if {\$first eq ""} {
+        set first [\$output getNet]
+        continue
+    }
+    \$load disconnect
+    \$load connect \$first
+    break
+}
+write_db $work/wide_tie.odb
+TCL
+openroad -no_init -no_splash -threads 8 -exit "$work/wide_tie.tcl" > "$work/wide_tie.log" 2>&1
+if [ ! -e "$work/wide_tie.odb" ]; then
+    outcome 1 "the database with a shared tie could not be written ($work/wide_tie.log)"
+elif run_check "$work/wide_tie.odb" "$build/settings.txt" "$work/tie.log"; then
+    outcome 1 "a tie cell with two loads was accepted"
+else
+    grep -q '^ties *FAIL' "$work/tie.log"
+    outcome $? "a tie cell with two loads fails the tie check ($work/tie.log)"
 fi
 
 echo "$passed passed, $failed failed"

@@ -12,6 +12,7 @@ include model/model.mk
 include flow/flow.mk
 include eco/eco.mk
 include flow/compare.mk
+include flow/handoff.mk
 
 # model and cases
 test-model:

@@ -35,6 +35,9 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+# each revision gives its own utilization target (FLOORPLAN_UTILIZATION)
+if {[dict exists $settings FLOORPLAN_UTILIZATION]} { set target_utilization [dict get $settings FLOORPLAN_UTILIZATION] }
+
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -18,6 +18,8 @@ proc eco_report {stage} {
 }
 eco_report "routed"
 
+source flow/scan_ends.tcl
+
 # cells as routed
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -44,7 +46,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
     }
 }
-set touched [lsort -unique $touched]
+set touched [lsort -unique [concat $touched $::scan_end_nets]]
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -28,7 +28,8 @@ GRT_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RES
 ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
 FINISH_INPUTS      = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/bergelmir_dms/eco
-ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco.tcl
+ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco.tcl flow/scan_ends.tcl \
+	flow/port_registers.tcl
 
 # a stage runs again only when the digest of its inputs and settings differs
 # from the one recorded after its last run, so a new date alone changes nothing
@@ -86,7 +87,7 @@ early: place
 # settings that the floorplan check holds, as the flow resolves them
 $(FLOW_BUILD)/settings.txt: place
 	$(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-SCAN_CHAIN_COUNT print-MACRO_ROWS_HALO_X \
-		print-TAP_DISTANCE print-RESET_SYNC_INSTANCE | grep -E '^[A-Z_]+: ' > $@
+		print-TAP_DISTANCE print-RESET_SYNC_INSTANCE print-FLOORPLAN_UTILIZATION | grep -E '^[A-Z_]+: ' > $@
 
 check-floorplan: $(FLOW_BUILD)/settings.txt
 	CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_SYNTHESIS=$(FLOW_RESULTS)/1_synth.odb \
@@ -125,3 +126,29 @@ layout-image:
 report-place: place
 	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report CORNERS=
 	$(MAKE) --no-print-directory layout-image IMAGE_STAGE=3_place
+
+# final revision
+# make final-STAGE runs STAGE in a make of its own, with the final sources,
+# the build folder build/final/flow and flow/config_final.mk. the base
+# layout's floorplan is only read: a base stage started from here with
+# another FLOW_CORES would rebuild the base.
+FINAL_BASE_FLOORPLAN ?= build/flow/results/asap7/bergelmir_dms/base/2_floorplan.odb
+FINAL_STAGES = synth floorplan place cts grt route finish eco check-floorplan
+
+.PHONY: $(addprefix final-,$(FINAL_STAGES)) final-early
+$(addprefix final-,$(FINAL_STAGES)): final-%: final-source
+	$(MAKE) --no-print-directory $* FLOW_REVISION=final FLOW_BUILD=$(FINAL_SOURCE)/flow DESIGN_JSON=$(FINAL_SOURCE)/design.json
+
+final-early: final-place
+	signoff run signoff/bergelmir_dms_final.toml --early $(FINAL_SOURCE)/flow/results/asap7/bergelmir_dms/base/3_place.odb \
+		--out $(FINAL_SOURCE)/flow/early
+
+# settings, inputs and sign-off of the final make
+ifeq ($(FLOW_REVISION),final)
+FLOW_SETTINGS := $(subst DESIGN_CONFIG=flow/config.mk,DESIGN_CONFIG=flow/config_final.mk,$(FLOW_SETTINGS)) \
+	BASE_FLOORPLAN=$(FINAL_BASE_FLOORPLAN)
+FLOW_COMMON_INPUTS += flow/config_final.mk
+FLOORPLAN_INPUTS = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FINAL_BASE_FLOORPLAN) \
+	flow/final_floorplan.tcl flow/final_taps.tcl flow/final_frozen.tcl
+CONFIG = signoff/bergelmir_dms_final.toml
+endif

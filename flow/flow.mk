@@ -12,7 +12,8 @@ FLOW_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # since the router's result depends on it. run 06 routed on 12 and peaked at
 # 47.8 GB, the machine's whole memory.
 FLOW_CORES ?= 8
-FLOW_SETTINGS = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_CORES) \
+FLOW_DESIGN_CONFIG = flow/config.mk
+FLOW_SETTINGS = DESIGN_CONFIG=$(FLOW_DESIGN_CONFIG) WORK_HOME=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
 
@@ -145,10 +146,14 @@ final-early: final-place
 
 # settings, inputs and sign-off of the final make
 ifeq ($(FLOW_REVISION),final)
-FLOW_SETTINGS := $(subst DESIGN_CONFIG=flow/config.mk,DESIGN_CONFIG=flow/config_final.mk,$(FLOW_SETTINGS)) \
-	BASE_FLOORPLAN=$(FINAL_BASE_FLOORPLAN)
+FLOW_DESIGN_CONFIG = flow/config_final.mk
+FLOW_SETTINGS += BASE_FLOORPLAN=$(FINAL_BASE_FLOORPLAN)
 FLOW_COMMON_INPUTS += flow/config_final.mk
 FLOORPLAN_INPUTS = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FINAL_BASE_FLOORPLAN) \
 	flow/final_floorplan.tcl flow/final_taps.tcl flow/final_frozen.tcl
 CONFIG = signoff/bergelmir_dms_final.toml
+
+# the final revision's stages up to global routing run on 4 threads, beside
+# the base revision's detailed routing; its routing and eco run on 8
+synth floorplan place cts grt: private FLOW_CORES = 4
 endif

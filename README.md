@@ -4,20 +4,23 @@ Bergelmir-DMS is the residual-interpolation Bayer demosaic engine of one
 camera of a phone ISP: one 12-bit Bayer sample per cycle in on an
 AXI4-Stream slave, one 12-bit RGB pixel per cycle out, at 1.125 GHz
 (889 ps) in ASAP7. Two guided-filter units estimate green along each
-direction, the one with the lower residual gradient is chosen, and two
-chroma guided filters restore red and blue. This is the base revision, one
-flat block `bergelmir_dms` with 20 SRAM macros.
+direction, and two chroma guided filters restore red and blue. The block is
+one flat level, `bergelmir_dms`, with 20 SRAM macros, in two revisions. The
+base revision chooses the green estimate of the direction with the lower
+residual gradient. The final revision blends the two estimates by a
+gradient weight; its RTL is the base RTL with eco/final.patch applied, and
+it is built in the base revision's floorplan.
 
 ![base revision, cells by unit](runs/06-first-pass.png)
 
 The design is **not signed off**. The RTL of the base revision is frozen at
-commit `fba9b48`, and the die is fixed at 299.862 x 215.460 um
-(64,608 um2). The first full pass (run 06) took the frozen RTL from an
-empty build folder through scan insertion, the clock tree, routing and GDS,
-and `signoff run` judged that layout in both modes: SIGNOFF FAIL, with 24
-checks passed and misses in rtl, slack (hold), clocks (port skew and two
-clock pins' slew) and electrical (max slew, scan port buffers), each listed
-with its figure in signoff/pending.
+commit `8db32d9`, which moved the freeze from `fba9b48` to remove a
+constant bit from the reciprocal port (doc/spec.rst, Floorplan). The die is
+fixed at 299.862 x 215.460 um (64,608 um2). The last signed layout is run
+06's (flow at `d2bbc06`, RTL at `fba9b48`): SIGNOFF FAIL, with 24 checks
+passed and misses in rtl, slack (hold), clocks and electrical, each listed
+in signoff/pending with its figure. Run 07 rebuilds the base revision with
+the fixes of those misses; its figures so far are in runs/07-closure-pass.rst.
 
 ## Targets and results
 
@@ -78,12 +81,17 @@ installs the Python packages from the distribution.
     make bench          # signoff run --only lock,design,bench
     make place          # synthesis, floorplan and placement under build/flow
     make finish         # the flow on to the clock tree, routing and GDS
-    make eco            # repair on the routed database and its own GDS (not yet run to the end)
-    make signoff        # from a clean checkout: GDS, signoff run, scan shift, reset run, final floorplan check, clock report
+    make eco            # sign-off's parasitics of the routed layout, repair and scan-end swap on it, its own GDS
+    make signoff        # from a clean checkout: GDS, eco, signoff run, scan shift, reset run, final floorplan check, clock report
+    make clock-report   # clock arrivals and every port register, per mode and corner, on the eco layout
+    make handoff        # GDS, netlist, LEF, Liberty per corner, SPEF, SDC into build/handoff/base (HANDOFF_VARIANT=final)
+    make compare-layouts            # pins and macros of the two revisions' final layouts
+    make final-source final-bench   # the final revision's RTL in build/final, and its testbench
+    make final-place    # any stage of the final revision (final-synth to final-eco), in build/final/flow
     make layout-image   # picture of the final layout, cells by unit (IMAGE_STAGE=3_place for the placement)
     make early          # signoff run --early on the placed database
     make check-floorplan
-    make scan-shift-test reset-xcheck-test check-floorplan-test   # the own checks on broken inputs
+    make scan-shift-test reset-xcheck-test check-floorplan-test compare-layouts-test   # the own checks on broken inputs
 
 `make ci` runs the flow to placement, the testbench and the mutants side by
 side on 15 threads, shared out by CI_FLOW_CORES, CI_BENCH_JOBS and
@@ -99,12 +107,14 @@ changes. `make signoff RECORD=--record` renews runs/signoff.csv.
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | model/ | bit-accurate reference model |
 | rtl/ | SystemVerilog of the engine, one module per file |
 | tb/ | testbench and the own SRAM models |
 | tests/ | case generator, generated cases, model self-check, flow check tests |
 | constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | OpenROAD-flow-scripts configuration and hooks |
-| signoff/ | sign-off configuration and the locked limits |
+| flow/ | OpenROAD-flow-scripts configuration and hooks of both revisions, eco stage, hand-off views |
+| eco/ | the final revision's RTL as a patch on the frozen base RTL |
+| scripts/ | scan shift simulation, four-state reset run, layout comparison |
+| signoff/ | sign-off configurations of both revisions and the locked limits |
 | runs/ | run table and run records |

@@ -86,7 +86,7 @@ attempt utilization {
     set at_synthesis [expr {100.0 * ($synthesis_area + $tap_area) / $core_area}]
     set placed [expr {100.0 * ([area_of $cells] + [area_of $macros] + $tap_area) / $core_area}]
     verdict utilization [expr {abs($at_synthesis - $target_utilization) <= $utilization_tolerance}] \
-        [format "%.2f%% of the core with the synthesized netlist, taps and macros (target %.0f%%), %.2f%% as placed" \
+        [format "%.2f%% of the core with the synthesized netlist, taps and macros (target %g%%), %.2f%% as placed" \
             $at_synthesis $target_utilization $placed]
 }
 

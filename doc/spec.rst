@@ -1031,6 +1031,13 @@ the 650 ps stage, the realignment registers of the chained line memories,
 and the position that travels with each stream. Without buffers the
 synthesized netlist has 136,142 cells.
 
+The RTL frozen at commit ``8db32d9`` synthesizes to 143,746 cells
+(run 07), 374 fewer than the table, since the coefficient multipliers no
+longer take the constant leading bit of the reciprocal as an input. The
+final revision synthesizes to 151,585 cells (run 08), 5.5% more than the
+base, with 5.4% more cell area, and fills 52.63% of the core with its
+synthesized netlist, taps and macros.
+
 The specification's ceiling is 312,000 cells (key ``cells`` in
 ``signoff/bergelmir_dms.limits.toml``), twice the corrected size of the
 final revision, and the size check of sign-off allows 1.5 times it. The

@@ -167,7 +167,8 @@ records in runs/.
        area, with a tolerance of 1 point (Size of the final revision). The
        outline is held by the die-area goal.
      - floorplan check with the final revision's target
-     - planned
+     - passes on the final revision's placement (run 08): 52.63% against
+       53.5% within 1 point
    * - F2
      - minor
      - A low threshold above one half, a high one below it, or
@@ -181,7 +182,8 @@ records in runs/.
        ``high``), model test that ``wb`` picks the flatter side for every
        legal pair
      - model test passes, and fails on the three illegal pairs of the
-       failing case; testbench case planned on the final revision
+       failing case; ``+test=final`` passes on the final RTL and fails on
+       the base RTL, which accepts any threshold (run 08)
    * - F3
      - minor
      - The cell ceiling in Size, 1.5 times 92,000 cells, is stale.
@@ -200,4 +202,4 @@ records in runs/.
        fields excepted from the zero fill, the fifth line removed.
      - testbench case ``final/switch`` (blend enable 1 to 0 and 0 to 1
        between back-to-back frames)
-     - planned
+     - passes on the final RTL (``+test=final``, run 08)

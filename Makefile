@@ -53,7 +53,7 @@ CI_FLOW_CORES ?= 8
 CI_BENCH_JOBS ?= 3
 CI_MUTANT_JOBS ?= 4
 CI_LOGS = $(BUILD)/ci
-CI_PARTS = cases place early check-floorplan check-floorplan-test test-model check-cases bench reset-xcheck \
+CI_PARTS = cases place early check-floorplan check-floorplan-test test-model check-cases bench final-bench reset-xcheck \
 	reset-xcheck-test mutants
 
 # cases are written once ahead of the lanes and skipped in them (-o cases),
@@ -82,7 +82,7 @@ ci:
 		fi; \
 	} & \
 	{ \
-		for target in test-model check-cases bench reset-xcheck reset-xcheck-test; do \
+		for target in test-model check-cases bench final-bench reset-xcheck reset-xcheck-test; do \
 			part $$target -o cases SIGNOFF_JOBS=$(CI_BENCH_JOBS); \
 		done; \
 	} & \

@@ -96,8 +96,11 @@ installs the Python packages from the distribution.
 `make ci` runs the flow to placement, the testbench and the mutants side by
 side on 15 threads, shared out by CI_FLOW_CORES, CI_BENCH_JOBS and
 CI_MUTANT_JOBS. It takes about 27 minutes, nearly all of it synthesis and
-placement. Every part runs to the end even when another fails, each writes
-its log to build/ci, and the last lines name the parts that failed.
+placement, against the aim of 20. Every part runs to the end even when
+another fails, each writes its log to build/ci, and the last lines name the
+parts that failed. The final revision's testbench runs in CI
+(`final-bench`); its flow does not, since its placement alone would add
+another 25 minutes on the cores that the base flow already uses.
 
 `build/` is where every result goes. It can be a link to a folder outside
 the checkout; a stage runs again only when the content of its inputs

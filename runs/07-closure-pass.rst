@@ -153,7 +153,32 @@ violations. M2 holds 15% less wire and M4 and M5 more.
      - 47.8 GB
      - 46.3 GB
 
+The route converged to no violation in six iterations, 3 h 17 min in the
+router and 3 h 38 min for the stage, against 2 h 22 min on 12 threads in
+run 06:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 38778.
+   [INFO DRT-0199]   Number of violations = 3649.
+   [INFO DRT-0199]   Number of violations = 2103.
+   [INFO DRT-0199]   Number of violations = 118.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 666237 um.
+   Total number of vias = 1404857.
+   Elapsed time: 3:37:54[h:]min:sec. CPU time: user 76784.30 sys 9740.08 (661%). Peak memory: 48280320KB.
+
 The router's memory does not follow its thread count or the heap arenas:
 it grows with the share of the die routed, to the machine's 47 GB. A 24 GB
 swap file was added when the iteration reached 30%, as in run 06, so this
 run is not one that a clean machine repeats. The cause is not found.
+
+Not run yet
+-----------
+
+The finish stage (fill, final report, GDS), the eco stage and sign-off of
+this layout did not run in this pass, so no figure of run 07 comes from
+sign-off, and signoff/pending still gives run 06's figures. The routed
+database is kept in the stage cache, and ``make signoff`` continues from
+the finish stage.

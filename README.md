@@ -50,22 +50,30 @@ runs/signoff.csv.
 
 ## What is closed and what is open
 
-Closed: the specification with its memory field map, the reference model
-and its cases, the RTL of the base revision (frozen), the self-checking
-testbench, mutants and coverage as the sign-off tool measures them, both
-constraint files, the floorplan, power grid, pins, scan flop swap, scan
-stitching, the clock tree with clock-gate cloning, global and detailed
-routing, and GDS. The project's own checks (floorplan and scan targets on
-the placed and the final layout, the four-state reset run, the scan shift
-through every chain) pass, and each fails on a broken input.
+Closed: the specification with its memory field map and the final
+revision's arithmetic, the reference model of both revisions and their
+cases, the RTL of the base revision (frozen) and of the final revision
+(eco/final.patch), the self-checking testbench (every mutant caught in both
+revisions, 30 of 30 and 20 of 20), both constraint files, the floorplan,
+power grid, pins, scan, the clock tree with port-register balancing and
+clock-pin slew repair, global and detailed routing, the final revision's
+floorplan read from the base's, the layout comparison, and the hand-off
+views. The project's own checks (floorplan, scan, tie and utilization
+targets, the four-state reset run, the scan shift through every chain, the
+layout comparison) pass, and each fails on a broken input.
 
-Open: the hold misses of the routed layout and every other sign-off miss
-in signoff/pending, for which an ECO stage on the routed database is the
-next step; detailed routing needs more memory than the machine has at 12
-threads (run 06); and the final revision. One mutant survives: an inverted
-address bit of the valid delay in `u_chroma_prep`, which swaps two valid
-bits that only matter in the first advances after reset, far ahead of the
-first output pixel.
+Open, with figures from commit `3a6db8c`:
+
+- Sign-off of run 07. Its base layout is routed with no violation, but the
+  finish and eco stages and `signoff run` have not run on it, so
+  signoff/pending still gives run 06's misses. Their causes are fixed in the
+  RTL or the flow (runs/07-closure-pass.rst), which sign-off has yet to
+  show.
+- Detailed routing peaks at about 48 GB on 8 threads as on 12, above the
+  machine's 47 GB, and finished only with a swap file added by hand.
+- The final revision's routing, eco stage, sign-off and views (run 08 ends
+  at global route), and release 1.0.
+- CI takes about 27 minutes against the aim of 20.
 
 ## Tools
 

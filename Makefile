@@ -45,15 +45,15 @@ scan-shift-test: eco
 	FLOW_RESULTS=$(ECO_RESULTS) tests/flow/scan_shift_fails.sh $(ECO_RESULTS)/6_final.v $(BUILD)/scan_shift_test
 
 # continuous integration
-# the flow, the bench and the mutants run side by side on the machine's 15
-# cores. the early run (at most six STA sessions of one thread) and the
-# floorplan checks follow placement within the flow's share, and the short
-# checks follow the bench in its lane.
+# the flow through global placement, the bench and the mutants run side by
+# side on the machine's 15 cores. the early run (at most six STA sessions of
+# one thread) and the floorplan checks read the global placement within the
+# flow's share, and the short checks follow the bench in its lane.
 CI_FLOW_CORES ?= 8
 CI_BENCH_JOBS ?= 3
 CI_MUTANT_JOBS ?= 4
 CI_LOGS = $(BUILD)/ci
-CI_PARTS = cases place early check-floorplan check-floorplan-test test-model check-cases bench final-bench reset-xcheck \
+CI_PARTS = cases place-gp early check-floorplan check-floorplan-test test-model check-cases bench final-bench reset-xcheck \
 	reset-xcheck-test mutants
 
 # cases are written once ahead of the lanes and skipped in them (-o cases),
@@ -73,9 +73,9 @@ ci:
 	}; \
 	part cases; \
 	{ \
-		if part place; then \
-			part early & \
-			{ part check-floorplan; part check-floorplan-test; } & \
+		if part place-gp; then \
+			part early PLACED=place-gp & \
+			{ part check-floorplan PLACED=place-gp; part check-floorplan-test PLACED=place-gp; } & \
 			wait; \
 		else \
 			echo "early, check-floorplan and check-floorplan-test not run without a placement" | tee -a $(CI_LOGS)/results; \

@@ -44,7 +44,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route finish eco early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
+.PHONY: synth floorplan place place-gp cts grt route finish eco early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -54,6 +54,15 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,$(ORFS) do-place)
+
+# global placement alone, where continuous integration stops
+place-gp: floorplan
+	$(call flow_stage,place_gp,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,\
+		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# the placement that the early run and the floorplan checks read
+PLACED ?= place
+PLACED_DATABASE = $(FLOW_RESULTS)/$(if $(filter place-gp,$(PLACED)),3_3_place_gp,3_place).odb
 
 cts: place
 	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,$(ORFS) do-cts)
@@ -81,17 +90,17 @@ eco: finish
 		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(ECO_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics && \
 		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
-early: place
-	signoff run signoff/bergelmir_dms.toml -D design_json=$(DESIGN_JSON) --early $(FLOW_RESULTS)/3_place.odb \
+early: $(PLACED)
+	signoff run signoff/bergelmir_dms.toml -D design_json=$(DESIGN_JSON) --early $(PLACED_DATABASE) \
 		--out $(FLOW_BUILD)/early
 
 # settings that the floorplan check holds, as the flow resolves them
-$(FLOW_BUILD)/settings.txt: place
+$(FLOW_BUILD)/settings.txt: $(PLACED)
 	$(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-SCAN_CHAIN_COUNT print-MACRO_ROWS_HALO_X \
 		print-TAP_DISTANCE print-RESET_SYNC_INSTANCE print-FLOORPLAN_UTILIZATION | grep -E '^[A-Z_]+: ' > $@
 
 check-floorplan: $(FLOW_BUILD)/settings.txt
-	CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_SYNTHESIS=$(FLOW_RESULTS)/1_synth.odb \
+	CHECK_DATABASE=$(PLACED_DATABASE) CHECK_SYNTHESIS=$(FLOW_RESULTS)/1_synth.odb \
 	CHECK_SETTINGS=$(FLOW_BUILD)/settings.txt INTERFACE_TABLE=doc/interface.rst \
 		openroad -no_init -no_splash -threads 8 -exit flow/check_floorplan.tcl
 
@@ -115,7 +124,7 @@ clock-report:
 	done; done
 
 check-floorplan-test: $(FLOW_BUILD)/settings.txt
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(FLOW_RESULTS) tests/flow/check_floorplan_fails.sh
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_RESULTS=$(FLOW_RESULTS) PLACED_DATABASE=$(PLACED_DATABASE) tests/flow/check_floorplan_fails.sh
 
 # picture of a saved stage, cells coloured by unit
 IMAGE_STAGE ?= 6_final

@@ -7,6 +7,7 @@ set -u
 
 build=${FLOW_BUILD:-build/flow}
 results=${FLOW_RESULTS:-$build/results/asap7/bergelmir_dms/base}
+placed=${PLACED_DATABASE:-$results/3_place.odb}
 work=$build/check_floorplan_test
 mkdir -p "$work"
 
@@ -27,11 +28,11 @@ outcome() {
     fi
 }
 
-run_check "$results/3_place.odb" "$build/settings.txt" "$work/clean.log"
+run_check "$placed" "$build/settings.txt" "$work/clean.log"
 outcome $? "the placed design passes ($work/clean.log)"
 
 sed 's/^MAX_ROUTING_LAYER: .*/MAX_ROUTING_LAYER: M8/' "$build/settings.txt" > "$work/settings_m8.txt"
-if run_check "$results/3_place.odb" "$work/settings_m8.txt" "$work/layer.log"; then
+if run_check "$placed" "$work/settings_m8.txt" "$work/layer.log"; then
     outcome 1 "M8 as the top routing layer was accepted"
 else
     grep -q '^layers *FAIL' "$work/layer.log"
@@ -40,7 +41,7 @@ fi
 
 rm -f "$work/moved_pin.odb"
 cat > "$work/move_pin.tcl" <<TCL
-read_db $results/3_place.odb
+read_db $placed
 set die [[ord::get_db_block] getDieArea]
 set x [expr {([\$die xMax] - 5000) / 1000.0}]
 set y [expr {[\$die yMax] / 1000.0}]
@@ -59,7 +60,7 @@ fi
 
 rm -f "$work/wide_tie.odb"
 cat > "$work/wide_tie.tcl" <<TCL
-read_db $results/3_place.odb
+read_db $placed
 set block [ord::get_db_block]
 set first ""
 foreach inst [\$block getInsts] {

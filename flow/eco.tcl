@@ -26,21 +26,50 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# port nets and the buffers at the pins keep their wires and places. the
+# incremental global route leaves a changed port net without a guide to its
+# pin (DRT-0222), so repair buffers go behind the pin buffers.
+set port_objects {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend port_objects $net
+    foreach iterm [$net getITerms] { lappend port_objects [$iterm getInst] }
+}
+foreach object $port_objects { $object setDoNotTouch 1 }
+
 remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
+foreach object $port_objects { $object setDoNotTouch 0 }
+
+# only new and resized cells are legalized, so that routed neighbours stay
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # nets of new, resized and moved cells lose their wires, so that the router
-# connects them afresh along their new guides
+# connects them afresh along their new guides. a threshold-voltage swap keeps
+# the layout of the cell, so its wires stay.
+proc layout_of {master} { return [regsub {_(R|L|SL)$} $master {}] }
 set touched {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match FILLER* $master]} continue
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list $master {*}[$inst getLocation]]} continue
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] old_master x y
+        if {[layout_of $old_master] eq [layout_of $master] && [list $x $y] eq [$inst getLocation]} continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
@@ -54,7 +83,50 @@ foreach net $touched {
 utl::report "eco: [llength $touched] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# the router can stop on a pin without an access point (DRT-1231), on a net
+# that the repair did not touch. the nets of that cell and of its neighbours
+# within a micrometre lose their wires, and the route runs again.
+proc nets_near {inst} {
+    set block [ord::get_db_block]
+    set margin [expr {[$block getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    set nets {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+        if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+        }
+    }
+    return $nets
+}
+
+set eco_log $::env(LOG_DIR)/7_eco.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
+    puts "eco: detailed route stopped: $message"
+    flush stdout
+    after 2000
+    set stream [open $eco_log]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set stopped {}
+    foreach line $lines {
+        if {![regexp {Pin (\S+) does not have access point} $line -> pin]} continue
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} continue
+        lappend stopped {*}[nets_near $inst]
+    }
+    set stopped [lsort -unique $stopped]
+    if {$attempt == 3 || $stopped eq {}} { error "eco: detailed route failed after $attempt attempts: $message" }
+    foreach net $stopped {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::report "eco: [llength $stopped] nets near the pins without access lose their wires"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

@@ -25,8 +25,8 @@ proc is_chain_pin {iterm} {
     return [string match scan_out_*_buffer [$inst getName]]
 }
 
-proc link_from {net} {
-    set pending [list $net]
+proc link_from {start_net} {
+    set pending [list $start_net]
     set found ""
     while {[llength $pending] && $found eq ""} {
         set pending [lassign $pending net]
@@ -38,9 +38,11 @@ proc link_from {net} {
     }
     if {$found eq ""} { return "" }
 
+    # the walk back ends at the net that the search started from, so that a
+    # hold buffer in front of the scan input buffer stays outside the link
     set end_net [$found getNet]
     set entry $found
-    while {1} {
+    while {[$entry getNet] ne $start_net} {
         set driver [[$entry getNet] getFirstOutput]
         if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
         set loads [lmap load [[$entry getNet] getITerms] { if {[$load isOutputSignal]} continue; set load }]

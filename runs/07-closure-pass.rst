@@ -174,11 +174,185 @@ it grows with the share of the die routed, to the machine's 47 GB. A 24 GB
 swap file was added when the iteration reached 30%, as in run 06, so this
 run is not one that a clean machine repeats. The cause is not found.
 
+Finish
+------
+
+Fill, the final report and the GDS took 11 minutes. The final report, with
+the flow's own parasitics, gave a static drop of 1.46% on VDD and 1.33% on
+VSS at 322 mW.
+
+Sign-off of the routed layout
+-----------------------------
+
+``signoff run`` on the finish stage's layout (``-D layout=base``, before
+the eco stage) took 49 minutes on 7 jobs and gave SIGNOFF FAIL with 25
+checks passed, misses in slack, clocks and electrical, and rtl open:
+
+::
+
+   FAIL  slack        29 of 36 items passed
+           fail setup/func/SS: -0.015446 ns (at least 0), u_gf_v/square_6[29]$_DFFE_PP_/QN to u_gf_v/column_square_7[22]$_DFFE_PP_/D; 13 of 42406 endpoints miss, by 0.08043 ns in all
+           fail hold/func/FF: -0.014886 ns (at least 0), scan_in[15] to u_chroma/u_mem_7/captured[19]$_DFF_P_/SI; 38 of 42404 endpoints miss, by 0.106 ns in all
+   FAIL  clocks       7 of 11 items passed
+           fail port_skew/func/SS/clk: 0.050045 ns (at most 0.04445), u_gf_v/u_mem_0/access_delayed$_DFF_P_/CLK at 0.5314, mean 0.4814; 1 of 310 port registers over
+   FAIL  electrical   9 of 14 items passed
+           fail slew/func/SS: 1 pins over; worst u_gf_v/centre[361]$_DFFE_PP_/SI 0.3336 ns (at most 0.32)
+           fail slew/func/FF: 9 pins over; worst u_chroma/u_gf_r/product_column_low[2]$_DFFE_PP_/SE 0.3232 ns (at most 0.32)
+   OPEN  rtl          5 of 6 items passed
+           fail registers: 183 of 19581 registers' next states differ from the RTL: u_chroma.row_delay[8][0], u_chroma.row_delay[9][0], u_chroma.first_row_border[0], ...
+
+.. list-table:: Sign-off by class, run 06 against run 07 before the eco stage
+   :header-rows: 1
+
+   * - class
+     - run 06
+     - run 07
+   * - setup, func SS
+     - +1.2 ps
+     - -15.4 ps, 13 endpoints
+   * - hold, worst of SS and FF
+     - -17.2 ps at SS, 12 endpoints at FF
+     - -12.5 ps at SS (1 endpoint), -14.9 ps at FF (38 endpoints)
+   * - port-register skew, func SS
+     - 29 of 310 over 44.45 ps, worst 82.7 ps
+     - 1 of 310 over, 50.0 ps (the scan-chain end that the eco stage swaps)
+   * - register clock-pin slew, TT
+     - 2 pins over 60 ps, worst 218.7 ps
+     - none over, worst clock slew 51.7 ps
+   * - max slew, SS and FF
+     - 62 and 109 pins, worst 374.6 ps (tie net)
+     - 1 and 9 pins, worst 333.6 ps
+   * - scan ports without a buffer
+     - 11
+     - 0
+   * - registers differing from the RTL
+     - 327 (reciprocal bit 13)
+     - 183 (``u_chroma`` row delay line, output position, row border)
+   * - DRC, LVS, routing, grid, IR, power
+     - pass
+     - pass: 0 DRC violations (132 of 660 windows), LVS 7 of 7, IR 0.76% VDD and 1.07% VSS, 197.2 mW
+
+Hold misses now start at the scan inputs (``scan_in[15]`` to the first flop
+of chain 15) and at SRAM pins at FF. The port-skew miss is the chain end
+that the eco stage swaps. The max-slew misses are the scan inputs of
+flops in ``u_gf_v`` and ``u_chroma/u_gf_r`` at 1% to 4% over.
+
+The register comparison no longer shows the reciprocal. Its 183 registers
+are in ``u_chroma``, behind two delay-line arrays, ``row_delay`` and
+``centre_mosaic_delay``. Synthesis infers a memory from each and maps it to
+registers of one wide word, named ``row_delay[0][N]`` in the netlist, so
+752 registers of the RTL and 739 of the netlist have no partner, and the
+registers that they feed (the output position, the first-row border)
+differ. Mapping those arrays to one register per stage in synthesis should
+close it; that changes the netlist and needs a rebuild of the base.
+
+Eco stage
+---------
+
+The eco stage reads the parasitics that sign-off extracts from the routed
+layout (``signoff run --only parasitics``, 7 min 52 s on 8 jobs). On them
+the routed layout had these slacks, both corners loaded:
+
+::
+
+   eco: routed
+   worst slack max -15.45
+   worst slack min -18.48
+   tns max -80.43
+
+The scan-end swap moved two chain ends into the window, and the repair
+ended at +0.036 ps of setup slack, with 118 hold buffers and 20
+threshold-voltage swaps. Hold repair stopped at -10.1 ps within its 5 ps
+margin on ``u_chroma/u_mem_3/u_macro/we_in``:
+
+::
+
+   scan: chain 0, first end u_gf_v/u_mem_0/access_delayed$_DFF_P_ (+63.6 ps) swapped with u_gf_v/u_sample_align/g_row\[4\].g_delay.delay\[46\]$_DFFE_PP_, 36 flops along
+   scan: chain 15, last end u_chroma/u_mem_7/captured\[48\]$_DFF_P_ (+40.8 ps) swapped with u_chroma/residual_q_red\[2\]$_DFFE_PP_, 21 flops along
+   [INFO RSZ-0046] Found 208 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 118 hold buffers.
+
+The first two tries stopped in the router's guide check:
+
+::
+
+   [ERROR DRT-0222] Pin scan_in[0] is not visited by any guide
+
+The tree stage's hold repair had put a buffer between ``scan_in[0]`` and
+its scan input buffer. The swap traced the first link of chain 0 back from
+the new first flop through single-load buffers and went past the scan
+input buffer to that hold buffer, then connected the hold buffer's input to
+the scan input buffer's output. That closed a loop and left the port net
+with no load. The walk back now ends at the net that the trace started
+from. Port nets and the cells on them are also held (dont_touch) through
+the repair, so that no repair buffer goes between a pin and its buffer.
+
+The third try passed the guide check and stopped 23 minutes into the
+first iteration, on a pin that the repair had not touched:
+
+::
+
+   [ERROR DRT-1231] Pin u_chroma/u_square_box/outer_right\[24\]$_DFFE_PP_/SE does not have access point
+
+A threshold-voltage swap keeps the cell's layout, so the nets of the 20
+swapped cells now keep their wires. The fourth try still stopped on the
+same pin, 23 minutes into its first iteration. The repair's two slew
+buffers split scan-enable nets whose flops were over the slew limit, which
+is the likely reason that this flop's scan-enable net lost its wires; this
+was not read from the database. On DRT-1231 the stage now reads the pins
+from its log, takes the wires off the nets of each such cell and of its
+neighbours within 1 um (72 nets here), and routes again, up to three
+times.
+
+The router's memory follows the die, not the work: with 445 nets to route
+again, the eco route reached 19.9 GB at 10% and 44.9 GB at 30% of its
+first iteration, as a full route does.
+
+Router memory
+-------------
+
+The router's memory was measured in short runs of the first iteration on
+the final revision's global route (165,808 instances), stopped at 10% of
+the iteration, against run 07's own log of the base revision (151,833
+cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - first iteration at 10%
+     - threads
+     - resident memory
+   * - run 07 (base revision), glibc with four heap arenas
+     - 8
+     - 17.1 GB
+   * - without the maze log (``-output_maze``), four arenas
+     - 4
+     - 15.7 GB
+   * - jemalloc in place of glibc's allocator
+     - 8
+     - 26.2 GB
+   * - GCell grid halved to 0.285 um
+     - 4
+     - over 20 GB before 10%
+
+The database already limits signal routing to M2 to M7 (2 and 7 stored in
+the block), so the router's grid holds no M8 or M9 tracks. Memory does not
+follow the thread count, the allocator or the maze log. It rises through
+the first quarter of the first iteration (17.1 GB at 10%, 30.4 GB at 20%,
+35.8 GB at 30% in run 07) and then grows slowly to the peak. The router
+works through its workers in batches, which it ends one at a time
+(``FlexDR::processWorkersBatch`` and ``endWorkersBatch`` among the binary's
+symbols), which fits a batch of a quarter of the die held in memory at
+once. Nothing in the router's options sets the batch size, and a finer
+GCell grid made it worse, so no change went into the flow. Detailed
+routing of this design needs about 48 GB, above the machine's 47 GB, and
+runs with a swap file.
+
 Not run yet
 -----------
 
-The finish stage (fill, final report, GDS), the eco stage and sign-off of
-this layout did not run in this pass, so no figure of run 07 comes from
-sign-off, and signoff/pending still gives run 06's figures. The routed
-database is kept in the stage cache, and ``make signoff`` continues from
-the finish stage.
+The eco stage's route with the access fix was still running when this
+record was written, so the repaired layout, its sign-off, the scan shift
+on it and the clock report have no figures yet. runs/signoff.csv keeps run
+06's recorded figures, since this sign-off ran without ``--record``.

@@ -5,5 +5,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 04,6cdbe77,placement,-35.9,-919,,0,,143495,295.164x210.870,51.08,both timing fixes; 21.6% SLVT as placed; early sign-off passes
 05,32da835,clock tree,-43.9,,-52.8,,,,295.164x210.870,,three clock tree trials on the placement of run 04; trial 3 shown; logs not kept
 06,d2bbc06,GDS,1.2,0,-17.2,0,0,149886,295.542x211.140,51.07,frozen RTL fba9b48; slack from sign-off; fails rtl slack clocks electrical; global route -17.2 ps
-07,bff768d,detailed route,-45.4,-978,0,0,0,151833,295.542x211.140,51.02,RTL 8db32d9; slack at global route; detailed route 0 violations in 6 iterations, 3 h 17 min on 8 threads, peak 48.3 GB with a swap file; finish eco and sign-off not run
+07,c931143,GDS,-15.4,-80,-14.9,0,0,151833,295.542x211.140,51.02,RTL 8db32d9; routed with the flow of bff768d; slack from sign-off before the eco stage (fails slack clocks electrical; rtl open); detailed route 0 violations in 6 iterations 3 h 17 min on 8 threads peak 48.3 GB with a swap file
 08,e6a79d3,global route,-18.6,-135,,0,,158447,295.542x211.140,52.63,final revision in the base floorplan; 1 hold miss at global route; floorplan equal to the base

@@ -11,42 +11,44 @@ residual gradient. The final revision blends the two estimates by a
 gradient weight; its RTL is the base RTL with eco/final.patch applied, and
 it is built in the base revision's floorplan.
 
-![base revision, cells by unit](runs/06-first-pass.png)
+![base revision, run 07, cells by unit](runs/07-closure-pass.png)
 
 The design is **not signed off**. The RTL of the base revision is frozen at
-commit `8db32d9`, which moved the freeze from `fba9b48` to remove a
-constant bit from the reciprocal port (doc/spec.rst, Floorplan). The die is
-fixed at 299.862 x 215.460 um (64,608 um2). The last signed layout is run
-06's (flow at `d2bbc06`, RTL at `fba9b48`): SIGNOFF FAIL, with 24 checks
-passed and misses in rtl, slack (hold), clocks and electrical, each listed
-in signoff/pending with its figure. Run 07 rebuilds the base revision with
-the fixes of those misses; its figures so far are in runs/07-closure-pass.rst.
+commit `8db32d9`, and the die is fixed at 299.862 x 215.460 um
+(64,608 um2). The last sign-off is of run 07's routed base layout before
+its eco stage (`signoff run -D layout=base`, flow at commit `c931143`):
+SIGNOFF FAIL, with 25 checks passed, misses in slack, clocks and
+electrical, and the register comparison open. Each miss stands in
+signoff/pending with its figure. The eco stage, which repairs those misses
+on sign-off's own parasitics, has not yet run to its end on that layout.
 
 ## Targets and results
 
-Figures come from commit `d2bbc06` (run 06, whose record names the report
-behind each figure) and the testbench and mutant runs at commit `bc4436b`,
-which has the same RTL and testbench. Sign-off's own figures are in
-runs/signoff.csv.
+Figures come from run 07's sign-off (runs/07-closure-pass.rst, flow at
+`c931143`, RTL at `8db32d9`) unless the last column names another run.
+runs/signoff.csv still holds run 06's recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload` |
-| frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload` |
-| setup, SS 0.63 V 100 C with OCV | 889 ps | +1.2 ps in both modes (sign-off) | runs/06 |
-| hold, SS and FF | met | -17.2 ps at SS, -8.4 ps at FF, 12 endpoints (sign-off) | runs/06 |
-| cells | about 46,000 placed | 144,120 synthesized, 149,886 as routed (size corrected in the specification) | runs/06 |
-| outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 51.07% of the frozen netlist | runs/06 |
-| global route | no overflow | 0 overflow, 14.6% of tracks | runs/06 |
-| detailed route | no violation | 0 violations | runs/06 |
-| SLVT share | at most 32% of cells | 21.6% | runs/06 |
-| IR drop | within 3% per rail | 0.80% VDD (5.6 mV), 0.71% VSS (5.0 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/06 |
-| power | | 196 mW on the workload (sign-off, TT) | runs/06 |
-| DRC and LVS | clean | 0 violations and 0 LVS faults (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/06 |
-| signal layers | M1 to M7 | M2 to M7, held by `make check-final` | runs/06 |
+| throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload`, run 07 |
+| frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload`, run 07 |
+| setup, SS 0.63 V 100 C with OCV | 889 ps | -15.4 ps in func at SS (13 endpoints), +159.5 ps at TT, +7.5 ns in shift | runs/07, before the eco stage |
+| hold, SS and FF | met | -12.5 ps at SS, -14.9 ps at FF (38 endpoints), both modes | runs/07, before the eco stage |
+| port-register skew | within 44.45 ps of the mean | 1 of 310 over, 50.0 ps at SS | runs/07, before the eco stage |
+| clock-pin slew | 60 ps at TT | worst 51.7 ps | runs/07 |
+| max slew | Liberty's 320 ps | 1 pin over at SS (333.6 ps), 9 at FF (323.2 ps) | runs/07, before the eco stage |
+| cells | about 46,000 placed | 143,726 synthesized, 151,833 as routed (size corrected in the specification) | runs/07 |
+| outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 51.02% of the synthesized netlist | runs/07 |
+| global route | no overflow | 0 overflow, 14.86% of tracks | runs/07 |
+| detailed route | no violation | 0 violations; 3 h 38 min, peak 48.3 GB with a swap file | runs/07 |
+| SLVT share | at most 32% of cells | 21.4% | runs/07, placement |
+| IR drop | within 3% per rail | 0.76% VDD (5.3 mV), 1.07% VSS (7.5 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/07 |
+| power | | 197.2 mW on the workload (sign-off, TT) | runs/07 |
+| DRC and LVS | clean | 0 violations and LVS 7 of 7 (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/07 |
+| signal layers | M1 to M7 | M2 to M7 | runs/07 |
 | scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes | runs/06 |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | `make mutants` at `bc4436b` |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make mutants` at `bc4436b` |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | runs/07 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/07 sign-off |
 
 ## What is closed and what is open
 
@@ -55,25 +57,31 @@ revision's arithmetic, the reference model of both revisions and their
 cases, the RTL of the base revision (frozen) and of the final revision
 (eco/final.patch), the self-checking testbench (every mutant caught in both
 revisions, 30 of 30 and 20 of 20), both constraint files, the floorplan,
-power grid, pins, scan, the clock tree with port-register balancing and
-clock-pin slew repair, global and detailed routing, the final revision's
-floorplan read from the base's, the layout comparison, and the hand-off
-views. The project's own checks (floorplan, scan, tie and utilization
-targets, the four-state reset run, the scan shift through every chain, the
-layout comparison) pass, and each fails on a broken input.
+power grid, pins, scan with a buffer at every scan port, the clock tree
+with port-register balancing and clock-pin slew repair, global and detailed
+routing, the final revision's floorplan read from the base's, the layout
+comparison, and the hand-off views. The project's own checks (floorplan,
+scan, tie and utilization targets, the four-state reset run, the scan shift
+through every chain, the layout comparison) pass, and each fails on a
+broken input.
 
-Open, with figures from commit `3a6db8c`:
+Open, with figures from commit `c931143` and run 07:
 
-- Sign-off of run 07. Its base layout is routed with no violation, but the
-  finish and eco stages and `signoff run` have not run on it, so
-  signoff/pending still gives run 06's misses. Their causes are fixed in the
-  RTL or the flow (runs/07-closure-pass.rst), which sign-off has yet to
-  show.
-- Detailed routing peaks at about 48 GB on 8 threads as on 12, above the
-  machine's 47 GB, and finished only with a swap file added by hand.
+- Sign-off of the base revision. Before the eco stage, setup misses by
+  15.4 ps, hold by 14.9 ps at FF, one port register by 5.6 ps over the
+  skew window, and ten pins by up to 13.6 ps over the slew limit. The eco
+  stage's repair closes setup on sign-off's parasitics, but its route has
+  not finished yet, so no sign-off of the repaired layout exists.
+- The register comparison: synthesis maps two delay-line arrays of
+  `u_chroma` to wide single-word registers, so 183 registers differ from
+  the RTL. The fix is in synthesis and needs a rebuild of the base.
+- Detailed routing needs about 48 GB, above the machine's 47 GB, on any
+  thread count or allocator tried, so routing and the eco route run with a
+  swap file. The cause is not found (runs/07-closure-pass.rst, Router
+  memory).
 - The final revision's routing, eco stage, sign-off and views (run 08 ends
   at global route), and release 1.0.
-- CI takes about 27 minutes against the aim of 20.
+- No `make signoff` from a clean checkout has run since run 06.
 
 ## Tools
 
@@ -85,9 +93,9 @@ installs the Python packages from the distribution.
 
 ## Use
 
-    make ci             # the test command: model, cases, testbench, mutants, flow to placement, early sign-off, floorplan check
+    make ci             # the test command: model, cases, testbench, mutants, flow to global placement, early sign-off, floorplan check
     make bench          # signoff run --only lock,design,bench
-    make place          # synthesis, floorplan and placement under build/flow
+    make place          # synthesis, floorplan and placement under build/flow (make place-gp stops after global placement)
     make finish         # the flow on to the clock tree, routing and GDS
     make eco            # sign-off's parasitics of the routed layout, repair and scan-end swap on it, its own GDS
     make signoff        # from a clean checkout: GDS, eco, signoff run, scan shift, reset run, final floorplan check, clock report
@@ -101,14 +109,17 @@ installs the Python packages from the distribution.
     make check-floorplan
     make scan-shift-test reset-xcheck-test check-floorplan-test compare-layouts-test   # the own checks on broken inputs
 
-`make ci` runs the flow to placement, the testbench and the mutants side by
-side on 15 threads, shared out by CI_FLOW_CORES, CI_BENCH_JOBS and
-CI_MUTANT_JOBS. It takes about 27 minutes, nearly all of it synthesis and
-placement, against the aim of 20. Every part runs to the end even when
-another fails, each writes its log to build/ci, and the last lines name the
-parts that failed. The final revision's testbench runs in CI
-(`final-bench`); its flow does not, since its placement alone would add
-another 25 minutes on the cores that the base flow already uses.
+`make ci` runs the flow through global placement, the testbench and the
+mutants side by side on 15 threads, shared out by CI_FLOW_CORES,
+CI_BENCH_JOBS and CI_MUTANT_JOBS. The early run and the floorplan checks
+read the global placement (`PLACED=place-gp`). On a fresh copy with 4
+flow threads, that lane took 23.7 minutes; the whole of CI has not been
+timed since CI stopped at global placement (it took 26 min 42 s through
+detailed placement). Every part runs to the end
+even when another fails, each writes its log to build/ci, and the last
+lines name the parts that failed. The final revision's testbench runs in CI
+(`final-bench`); its flow does not, since its placement would add another
+20 minutes on the cores that the base flow already uses.
 
 `build/` is where every result goes. It can be a link to a folder outside
 the checkout; a stage runs again only when the content of its inputs

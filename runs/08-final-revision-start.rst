@@ -75,3 +75,15 @@ The
 utilization lands 0.9 points under the final revision's target because the
 blend added 5.4% of cell area, not the 8% that the target assumed; nothing
 was added to reach it.
+
+Detailed route, first try
+-------------------------
+
+The final revision's detailed route was started twice beside the base
+revision's eco stage and stopped both times by hand before it could run
+the machine out of memory. The first try ran with jemalloc in place of
+glibc's allocator and held 26.2 GB at 10% of its first iteration; the
+second ran with glibc, a 32 GB swap file and a raised OOM score, and held
+36.5 GB at 30% when the base eco route, which needs as much, reached its
+own first iteration. The route of this revision needs the machine to
+itself, with the swap file, for about four hours.

@@ -80,7 +80,7 @@ Detailed route, first try
 -------------------------
 
 The final revision's detailed route was started twice beside the base
-revision's eco stage and stopped both times by hand before it could run
+revision's eco stage and was stopped both times before it could run
 the machine out of memory. The first try ran with jemalloc in place of
 glibc's allocator and held 26.2 GB at 10% of its first iteration; the
 second ran with glibc, a 32 GB swap file and a raised OOM score, and held

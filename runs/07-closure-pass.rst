@@ -243,8 +243,13 @@ are in ``u_chroma``, behind two delay-line arrays, ``row_delay`` and
 registers of one wide word, named ``row_delay[0][N]`` in the netlist, so
 752 registers of the RTL and 739 of the netlist have no partner, and the
 registers that they feed (the output position, the first-row border)
-differ. Mapping those arrays to one register per stage in synthesis should
-close it; that changes the netlist and needs a rebuild of the base.
+differ. ``flow/synth.tcl`` now maps every array to one register per word
+right after the hierarchy is read, ahead of the stock memory passes. A
+synthesis of the frozen RTL with it (in a scratch folder) names the
+registers by stage as the RTL does (``centre_mosaic_delay[1]`` to
+``[26]``), with the same 20,571 flops and 145,499 cells against 143,746
+(+1.2%, cell area +0.6%). Sign-off has not yet compared it, since that
+needs the base to be built again from synthesis.
 
 Eco stage
 ---------

@@ -65,16 +65,18 @@ scan, tie and utilization targets, the four-state reset run, the scan shift
 through every chain, the layout comparison) pass, and each fails on a
 broken input.
 
-Open, with figures from commit `c931143` and run 07:
+Open, with figures from run 07 (flow at commit `c931143`):
 
 - Sign-off of the base revision. Before the eco stage, setup misses by
   15.4 ps, hold by 14.9 ps at FF, one port register by 5.6 ps over the
   skew window, and ten pins by up to 13.6 ps over the slew limit. The eco
   stage's repair closes setup on sign-off's parasitics, but its route has
   not finished yet, so no sign-off of the repaired layout exists.
-- The register comparison: synthesis maps two delay-line arrays of
-  `u_chroma` to wide single-word registers, so 183 registers differ from
-  the RTL. The fix is in synthesis and needs a rebuild of the base.
+- The register comparison: the stock synthesis merged two delay-line
+  arrays of `u_chroma` into wide single-word registers, so 183 registers
+  differ from the RTL. Synthesis now maps every array to one register per
+  word first (commit `e1fe917`), which takes effect when both revisions
+  are built again from synthesis.
 - Detailed routing needs about 48 GB, above the machine's 47 GB, on any
   thread count or allocator tried, so routing and the eco route run with a
   swap file. The cause is not found (runs/07-closure-pass.rst, Router

@@ -357,7 +357,11 @@ runs with a swap file.
 Not run yet
 -----------
 
-The eco stage's route with the access fix was still running when this
-record was written, so the repaired layout, its sign-off, the scan shift
-on it and the clock report have no figures yet. runs/signoff.csv keeps run
+The eco stage's route after the retry passed the point of the stop with
+no further DRT-1231 (50% of its first iteration, 4,239 violations, at the
+time of writing) but had not finished, so the repaired layout, its
+sign-off, the scan shift on it and the clock report have no figures. The
+synthesis change for the register comparison (``flow/synth.tcl``) makes
+the next build of the base start again from synthesis, so the eco stage
+will next run on that layout. runs/signoff.csv keeps run
 06's recorded figures, since this sign-off ran without ``--record``.

@@ -248,8 +248,11 @@ right after the hierarchy is read, ahead of the stock memory passes. A
 synthesis of the frozen RTL with it (in a scratch folder) names the
 registers by stage as the RTL does (``centre_mosaic_delay[1]`` to
 ``[26]``), with the same 20,571 flops and 145,499 cells against 143,746
-(+1.2%, cell area +0.6%). Sign-off has not yet compared it, since that
-needs the base to be built again from synthesis.
+(+1.2%, cell area +0.6%). Taken through global placement on 4 threads as
+CI takes it, it passed the floorplan check (10 of 10, utilization 51.32%
+with the synthesized netlist against the target of 51%, SLVT 22.5%) and
+``signoff run --early`` (5 passed). Sign-off has not yet compared it, since
+that needs the base to be built again from synthesis.
 
 Eco stage
 ---------

@@ -361,9 +361,19 @@ Not run yet
 -----------
 
 The eco stage's route after the retry passed the point of the stop with
-no further DRT-1231 (50% of its first iteration, 4,239 violations, at the
-time of writing) but had not finished, so the repaired layout, its
-sign-off, the scan shift on it and the clock report have no figures. The
+no further DRT-1231. Its first iteration took 57 minutes and left 6,059
+violations, most of them metal spacing on M1 (1,411) and M2 (3,603); the
+second iteration had started when this record was written, so the
+repaired layout, its sign-off, the scan shift on it and the clock report
+have no figures.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 6059.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing     1411   3603      0     74      0      6      0      5
+   Short                0    166      7    210      0     49      0     15
+   [INFO DRT-0267] cpu time = 07:03:06, elapsed time = 00:57:18, memory = 44862.90 (MB), peak = 47787.26 (MB) The
 synthesis change for the register comparison (``flow/synth.tcl``) makes
 the next build of the base start again from synthesis, so the eco stage
 will next run on that layout. runs/signoff.csv keeps run

@@ -31,7 +31,7 @@ mutants: cases
 
 # four-state reset simulation in Icarus, and its check on a broken copy
 reset-xcheck:
-	scripts/reset_xcheck/run.sh $(BUILD)/reset_xcheck
+	DESIGN_JSON=$(DESIGN_JSON) scripts/reset_xcheck/run.sh $(FLOW_BUILD)/reset_xcheck $(dir $(DESIGN_JSON))rtl
 
 reset-xcheck-test:
 	BUILD=$(BUILD) tests/flow/reset_xcheck_fails.sh
@@ -39,7 +39,7 @@ reset-xcheck-test:
 # shift through every scan chain of the final netlist, and the check of that
 # run on broken copies (about ten minutes, outside continuous integration)
 scan-shift: eco
-	scripts/scan_shift/run.sh $(ECO_RESULTS)/6_final.v $(BUILD)/scan_shift
+	scripts/scan_shift/run.sh $(ECO_RESULTS)/6_final.v $(FLOW_BUILD)/scan_shift
 
 scan-shift-test: eco
 	FLOW_RESULTS=$(ECO_RESULTS) tests/flow/scan_shift_fails.sh $(ECO_RESULTS)/6_final.v $(BUILD)/scan_shift_test
@@ -96,15 +96,23 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
 	echo "ci passed, $(words $(CI_PARTS)) parts"
 
-# full sign-off from a clean checkout: the flow to GDS, the sign-off tool and
-# the project's own checks. every part runs even when one before it fails.
-# RECORD=--record renews runs/signoff.csv.
-signoff: eco
+# full sign-off of both revisions from a clean checkout: each flow to GDS,
+# the sign-off tool on each configuration, the project's own checks, the
+# layout comparison and the hand-off views. every part runs even when one
+# before it fails. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_PARTS = signoff-run scan-shift reset-xcheck check-final clock-report
+RELEASE_PARTS = $(SIGNOFF_PARTS) $(addprefix final-,$(SIGNOFF_PARTS)) compare-layouts handoff-base handoff-final
+
+.PHONY: handoff-base handoff-final
+signoff: eco final-eco
 	@failed=""; \
-	for target in signoff-run scan-shift reset-xcheck check-final clock-report; do \
+	for target in $(RELEASE_PARTS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+handoff-base handoff-final: handoff-%:
+	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$*
 
 signoff-run: cases
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)

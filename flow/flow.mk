@@ -143,7 +143,7 @@ report-place: place
 # layout's floorplan is only read: a base stage started from here with
 # another FLOW_CORES would rebuild the base.
 FINAL_BASE_FLOORPLAN ?= build/flow/results/asap7/bergelmir_dms/base/2_floorplan.odb
-FINAL_STAGES = synth floorplan place cts grt route finish eco check-floorplan
+FINAL_STAGES = synth floorplan place cts grt route finish eco check-floorplan check-final clock-report signoff-run scan-shift reset-xcheck
 
 .PHONY: $(addprefix final-,$(FINAL_STAGES)) final-early
 $(addprefix final-,$(FINAL_STAGES)): final-%: final-source

@@ -19,12 +19,13 @@ fail() {
     exit 1
 }
 
-# sources of design.json, taken from RTL_DIR
+# sources of DESIGN_JSON, taken from RTL_DIR
+design=${DESIGN_JSON:-$root/design.json}
 sources=()
-for file in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json"); do
-    sources+=("$rtl/${file#rtl/}")
+for file in $(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design"); do
+    sources+=("$rtl/${file##*rtl/}")
 done
-[ ${#sources[@]} -gt 0 ] || fail "no sources in $root/design.json"
+[ ${#sources[@]} -gt 0 ] || fail "no sources in $design"
 for file in "${sources[@]}"; do
     [ -f "$file" ] || fail "missing source $file"
 done

@@ -100,7 +100,8 @@ installs the Python packages from the distribution.
     make place          # synthesis, floorplan and placement under build/flow (make place-gp stops after global placement)
     make finish         # the flow on to the clock tree, routing and GDS
     make eco            # sign-off's parasitics of the routed layout, repair and scan-end swap on it, its own GDS
-    make signoff        # from a clean checkout: GDS, eco, signoff run, scan shift, reset run, final floorplan check, clock report
+    make signoff        # from a clean checkout, for each revision: GDS, eco, signoff run, scan shift, reset run, final floorplan check,
+                        # clock report; then the layout comparison and both revisions' hand-off views
     make clock-report   # clock arrivals and every port register, per mode and corner, on the eco layout
     make handoff        # GDS, netlist, LEF, Liberty per corner, SPEF, SDC into build/handoff/base (HANDOFF_VARIANT=final)
     make compare-layouts            # pins and macros of the two revisions' final layouts
@@ -115,9 +116,8 @@ installs the Python packages from the distribution.
 mutants side by side on 15 threads, shared out by CI_FLOW_CORES,
 CI_BENCH_JOBS and CI_MUTANT_JOBS. The early run and the floorplan checks
 read the global placement (`PLACED=place-gp`). On a fresh copy with 4
-flow threads, that lane took 23.7 minutes; the whole of CI has not been
-timed since CI stopped at global placement (it took 26 min 42 s through
-detailed placement). Every part runs to the end
+flow threads, that lane took 23.7 minutes, and the landing's whole CI run
+took 21 min 33 s (1,293 s) at commit `c7811f3`. Every part runs to the end
 even when another fails, each writes its log to build/ci, and the last
 lines name the parts that failed. The final revision's testbench runs in CI
 (`final-bench`); its flow does not, since its placement would add another

@@ -82,6 +82,7 @@ foreach net $touched {
 }
 utl::report "eco: [llength $touched] nets to route again"
 global_route -end_incremental
+source flow/route_gcells.tcl
 
 # the router can stop on a pin without an access point (DRT-1231), on a net
 # that the repair did not touch. the nets of that cell and of its neighbours

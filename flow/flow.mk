@@ -26,11 +26,11 @@ ROUTE_COMMON_INPUTS = $(FLOW_COMMON_INPUTS) flow/config_route.mk
 CTS_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 	flow/pre_cts.tcl flow/scan_stitch.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/early_clock.tcl flow/clock_balance.tcl flow/port_registers.tcl flow/sram_hold.tcl constraints/flow.sdc constraints/func.sdc
 GRT_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/grt_layers.tcl
-ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc
+ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_gcells.tcl
 FINISH_INPUTS      = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/bergelmir_dms/eco
 ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco.tcl flow/scan_ends.tcl \
-	flow/port_registers.tcl
+	flow/port_registers.tcl flow/route_gcells.tcl
 
 # a stage runs again only when the digest of its inputs and settings differs
 # from the one recorded after its last run, so a new date alone changes nothing
@@ -74,7 +74,8 @@ grt: cts
 # them, so the arenas are capped. this changes no routing result.
 route: export MALLOC_ARENA_MAX = 4
 route: grt
-	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
+		$(ORFS) PRE_DETAIL_ROUTE_TCL=flow/route_gcells.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 finish: route
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)

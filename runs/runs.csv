@@ -7,3 +7,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 06,d2bbc06,GDS,1.2,0,-17.2,0,0,149886,295.542x211.140,51.07,frozen RTL fba9b48; slack from sign-off; fails rtl slack clocks electrical; global route -17.2 ps
 07,c931143,GDS,-15.4,-80,-14.9,0,0,151833,295.542x211.140,51.02,RTL 8db32d9; routed with the flow of bff768d; slack from sign-off before the eco stage (fails slack clocks electrical; rtl open); detailed route 0 violations in 6 iterations 3 h 17 min on 8 threads peak 48.3 GB with a swap file
 08,e6a79d3,global route,-18.6,-135,,0,,158447,295.542x211.140,52.63,final revision in the base floorplan; 1 hold miss at global route; floorplan equal to the base
+09,c7811f3,detailed route (stopped),0.0,0,5.0,0,,151920,295.542x211.140,51.32,base from an empty build folder with per-word array registers; slack after the global-route repair (setup +0.016 ps; hold with a 5 ps margin); route stopped at 85% of its first iteration (16884 violations at 80%; 41.3 GB); router GCell test in runs/09
+09f,c7811f3,global route,-1.3,-1,5.0,0,,158569,295.542x211.140,,final revision beside run 09 on 4 threads; 2 setup endpoints at -1.316 ps after the global-route repair

@@ -77,13 +77,21 @@ Open, with figures from run 07 (flow at commit `c931143`):
   differ from the RTL. Synthesis now maps every array to one register per
   word first (commit `e1fe917`), which takes effect when both revisions
   are built again from synthesis.
-- Detailed routing needs about 48 GB, above the machine's 47 GB, on any
-  thread count or allocator tried, so routing and the eco route run with a
-  swap file. The cause is not found (runs/07-closure-pass.rst, Router
-  memory).
+- Detailed routing with the router's GCells at the global router's 0.57 um
+  needs about 48 GB, above the machine's 47 GB, so run 07 routed with a
+  swap file. The router keeps each batch of workers, about a quarter of the
+  die, until the batch ends (runs/09-release-run.rst). The route stage and
+  the eco stage now give the router GCells of 1.14 um
+  (flow/route_gcells.tcl); in a first-iteration test on run 09's global
+  route this halved the memory of a batch (19.0 GB against 35.8 GB at 30%
+  of the iteration) and the time. No full route has run with it yet.
 - The final revision's routing, eco stage, sign-off and views (run 08 ends
   at global route), and release 1.0.
-- No `make signoff` from a clean checkout has run since run 06.
+- The release run (run 09, `make signoff` from an empty build folder at
+  commit `c7811f3`) took both revisions through global routing with the
+  new synthesis and was stopped in the base revision's detailed route,
+  which could not end within the session. No `make signoff` has run to its
+  end since run 06.
 
 ## Tools
 

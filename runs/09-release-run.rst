@@ -126,25 +126,60 @@ workers and a batch of a quarter of them. If a worker's memory grows less
 than its area, a GCell twice as wide (1.14 um, 263 x 189 GCells, the last
 row and column a little wider) makes fewer, larger workers and less memory
 per batch. The global route stays as it is; only the router's GCell grid
-in the database changes before ``detailed_route``. On the final revision's
-global route, 4 threads, stopped by a memory guard at 14 GB:
+in the database changes before ``detailed_route``. The test ran
+``detailed_route -droute_end_iter 1`` on run 09's global routes, first on
+the final revision's beside the base route (4 threads, stopped by a memory
+guard at 14 GB), then on the base revision's alone on 8 threads:
 
 .. list-table::
    :header-rows: 1
 
    * - first iteration
-     - GCell 0.57 um (base, this run, 8 threads)
-     - GCell 1.14 um (final, 4 threads)
+     - base, GCell 0.57 um, 8 threads (flow)
+     - base, GCell 1.14 um, 8 threads
+     - final, GCell 1.14 um, 4 threads
+   * - pin access
+     - 37 min 49 s, beside the final global route
+     - 17 min 15 s
+     - 36 min 40 s, beside the base route
    * - memory after track assignment
      - 4.7 GB
+     - 4.1 GB
      - 3.7 GB
-   * - memory at 10%
-     - 17.1 GB
-     - 8.0 GB
-   * - memory at 20%
-     - 30.3 GB
-     - not reached: 14.0 GB when the guard stopped it, 6 minutes after 10%
-   * - time to 10%
-     - 7 min 27 s
-     - 8 min 57 s
+   * - 10%
+     - 17.1 GB, 7 min 27 s
+     - 9.7 GB, 3 min 32 s
+     - 8.0 GB, 8 min 57 s
+   * - 20%
+     - 30.3 GB, 15 min 25 s
+     - 15.7 GB, 8 min 20 s
+     - stopped at 14.0 GB
+   * - 30%
+     - 35.8 GB, 24 min 18 s, 5,890 violations
+     - 18.9 GB, 12 min 51 s, 4,498 violations
+     -
+   * - 40%
+     - 36.0 GB, 34 min 24 s
+     - 19.0 GB, 18 min 53 s
+     -
+   * - 50%
+     - 39.8 GB, 44 min 47 s, 11,955 violations
+     - 18.4 GB, 24 min 5 s, 4,498 violations
+     -
 
+Larger GCells halve the batch's memory and the time per share of the die,
+with fewer violations at the first batch's end. The route stage and the
+eco stage now set the router's GCells to 1.14 um before detailed routing
+(``flow/route_gcells.tcl``), which changes the inputs of the route stage
+and leaves synthesis to global routing as they are. No full route has run
+with it yet, so its convergence, its time and its peak are open.
+
+Not run
+-------
+
+The base revision's detailed route, finish and eco stages, its sign-off,
+scan shift, reset run, floorplan check and clock report, and everything of
+the final revision after global routing. The port register at 632.6 ps
+after the tree stage has not been identified. The next release run starts
+again at detailed routing of both revisions, where the new router GCells
+take effect, provided the build folder of this run is still there.

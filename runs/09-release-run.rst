@@ -166,9 +166,18 @@ guard at 14 GB), then on the base revision's alone on 8 threads:
      - 39.8 GB, 44 min 47 s, 11,955 violations
      - 18.4 GB, 24 min 5 s, 4,498 violations
      -
+   * - 70%
+     - 41.3 GB, 73 min 58 s (the final test beside it from 40%)
+     - 21.0 GB, 42 min 1 s, 9,416 violations
+     -
+   * - 80%
+     - 39.2 GB, 87 min 20 s, 16,884 violations
+     - 22.6 GB, 51 min 56 s, 14,608 violations
+     -
 
 Larger GCells halve the batch's memory and the time per share of the die,
-with fewer violations at the first batch's end. The route stage and the
+with fewer violations at each batch's end. The test was stopped at 80% of
+the iteration when the session's time ran out. The route stage and the
 eco stage now set the router's GCells to 1.14 um before detailed routing
 (``flow/route_gcells.tcl``), which changes the inputs of the route stage
 and leaves synthesis to global routing as they are. No full route has run

@@ -83,7 +83,7 @@ Open, with figures from run 07 (flow at commit `c931143`):
   die, until the batch ends (runs/09-release-run.rst). The route stage and
   the eco stage now give the router GCells of 1.14 um
   (flow/route_gcells.tcl); in a first-iteration test on run 09's global
-  route this halved the memory of a batch (19.0 GB against 35.8 GB at 30%
+  route this halved the memory of a batch (18.9 GB against 35.8 GB at 30%
   of the iteration) and the time. No full route has run with it yet.
 - The final revision's routing, eco stage, sign-off and views (run 08 ends
   at global route), and release 1.0.

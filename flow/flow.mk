@@ -8,10 +8,11 @@ FLOW_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 
 # the platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 is barred because it has no scan twin.
-# every stage runs on 8 threads, detailed routing too. the count is fixed,
-# since the router's result depends on it. run 06 routed on 12 and peaked at
-# 47.8 GB, the machine's whole memory.
+# every stage runs on 8 threads, except routing and the eco stage, which
+# run alone on the machine (a route needs half its memory) and take 14. the
+# counts are fixed, since the router's result depends on them.
 FLOW_CORES ?= 8
+ROUTE_CORES ?= 14
 FLOW_DESIGN_CONFIG = flow/config.mk
 FLOW_SETTINGS = DESIGN_CONFIG=$(FLOW_DESIGN_CONFIG) WORK_HOME=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
@@ -70,9 +71,7 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-grt)
 
-# glibc gives each router thread its own heap arenas and returns little of
-# them, so the arenas are capped. this changes no routing result.
-route: export MALLOC_ARENA_MAX = 4
+route finish eco: private FLOW_CORES = $(ROUTE_CORES)
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
 		$(ORFS) PRE_DETAIL_ROUTE_TCL=flow/route_gcells.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -84,7 +83,6 @@ finish: route
 # from it, then the final report and GDS of the eco variant, which
 # sign-off reads
 ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
-eco: export MALLOC_ARENA_MAX = 4
 eco: finish
 	$(call flow_stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,\
 		signoff run $(CONFIG) -D layout=base --only parasitics -j $(FLOW_CORES) --out $(ECO_PARASITICS) && \
@@ -164,6 +162,6 @@ FLOORPLAN_INPUTS = $(FLOW_COMMON_INPUTS) $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESU
 CONFIG = signoff/bergelmir_dms_final.toml
 
 # the final revision's stages up to global routing run on 4 threads, beside
-# the base revision's detailed routing; its routing and eco run on 8
+# the base revision's detailed routing; its routing and eco take ROUTE_CORES
 synth floorplan place cts grt: private FLOW_CORES = 4
 endif

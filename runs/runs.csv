@@ -9,3 +9,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 08,e6a79d3,global route,-18.6,-135,,0,,158447,295.542x211.140,52.63,final revision in the base floorplan; 1 hold miss at global route; floorplan equal to the base
 09,c7811f3,detailed route (stopped),0.0,0,5.0,0,,151920,295.542x211.140,51.32,base from an empty build folder with per-word array registers; slack after the global-route repair (setup +0.016 ps; hold with a 5 ps margin); route stopped at 85% of its first iteration (16884 violations at 80%; 41.3 GB); router GCell test in runs/09
 09f,c7811f3,global route,-1.3,-1,5.0,0,,158569,295.542x211.140,,final revision beside run 09 on 4 threads; 2 setup endpoints at -1.316 ps after the global-route repair
+10,3e6be91,detailed route (stopped),,,,0,,151920,295.542x211.140,,base route with router GCells of 1.14 um on 8 threads from run 09's global route; 36771 violations after iteration 1 and 4805 after iteration 2; peak 24.5 GB; stopped at 10% of iteration 3; 14-thread test of iteration 1 in runs/10
+10f,3e6be91,detailed route (stopped),,,,0,,158569,295.542x211.140,,final route beside the base on 8 threads; 39719 violations after iteration 1 (93 min 59 s; peak 24.3 GB); stopped at the start of iteration 2

@@ -82,16 +82,25 @@ Open, with figures from run 07 (flow at commit `c931143`):
   swap file. The router keeps each batch of workers, about a quarter of the
   die, until the batch ends (runs/09-release-run.rst). The route stage and
   the eco stage now give the router GCells of 1.14 um
-  (flow/route_gcells.tcl); in a first-iteration test on run 09's global
-  route this halved the memory of a batch (18.9 GB against 35.8 GB at 30%
-  of the iteration) and the time. No full route has run with it yet.
+  (flow/route_gcells.tcl). In run 10 (runs/10-route-gcells.rst) the base
+  route with them peaked at 24.5 GB over two iterations and converged as
+  run 07's did (36,771, then 4,805 violations), but its second iteration
+  took 100 minutes, so a full route is longer than run 07's 3 h 38 min on
+  8 threads. Routing and the eco stage now run alone on 14 threads, which
+  took the first iteration 1.25 to 1.4 times as fast in a test. No full
+  route has run with the new GCells, so the route's full time and peak
+  are open.
 - The final revision's routing, eco stage, sign-off and views (run 08 ends
   at global route), and release 1.0.
 - The release run (run 09, `make signoff` from an empty build folder at
   commit `c7811f3`) took both revisions through global routing with the
-  new synthesis and was stopped in the base revision's detailed route,
-  which could not end within the session. No `make signoff` has run to its
-  end since run 06.
+  new synthesis. Run 10 continued it from the build folder at commit
+  `3e6be91` and stopped both detailed routes (base at 10% of its third
+  iteration, final after its first), since neither could end with its eco
+  stage within the session. No `make signoff` has run to its end since
+  run 06. A detailed route of one revision, its eco stage and its sign-off
+  together take longer than one working session, so the release run spans
+  sessions through the build folder.
 
 ## Tools
 

@@ -175,6 +175,28 @@ Figures for item 6 (router memory)
   alone, second iteration 100 min; the full route's time and the
   iterations after the third are not measured.
 
+Latest port register of the tree
+--------------------------------
+
+Run 09's tree stage left one port register at 632.6 ps, 72.4 ps over the
+mean. The project's port-register list (``flow/port_registers.tcl``) on
+the base global-routed database, with parasitics estimated from the global
+route and the flow's two corners, puts it at 646.1 ps against a mean of
+574.9 ps over 310 registers, the next latest at 611.8 ps:
+
+::
+
+   PROBE mean 574.8770173032258 n 310
+   PROBE late 611.778015 {u_gf_v/u_mem_3/captured[28]$_DFF_P_/CLK}
+   PROBE late 646.131287 {u_gf_v/u_mem_0/captured[60]$_DFF_P_/CLK}
+
+It is the first flop of scan chain 0 in the stitch list, so it sits on the
+path from ``scan_in[0]``. The eco stage's scan-end swap
+(``flow/scan_ends.tcl``) trades a chain end more than 35 ps from the mean
+for a flop of its chain inside; in run 07 it took the same register out of
+the window's way. This was read on the global-routed database with a
+script run by hand, not on sign-off's parasitics.
+
 Not run
 -------
 

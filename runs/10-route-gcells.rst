@@ -193,8 +193,9 @@ route and the flow's two corners, puts it at 646.1 ps against a mean of
 It is the first flop of scan chain 0 in the stitch list, so it sits on the
 path from ``scan_in[0]``. The eco stage's scan-end swap
 (``flow/scan_ends.tcl``) trades a chain end more than 35 ps from the mean
-for a flop of its chain inside; in run 07 it took the same register out of
-the window's way. This was read on the global-routed database with a
+for a flop of its chain inside; in run 07, on the build before the new
+synthesis, it took the port registers from 441.5 to 633.5 ps after the
+tree to 542.7 to 607.5 ps. This was read on the global-routed database with a
 script run by hand, not on sign-off's parasitics.
 
 Not run

@@ -92,6 +92,9 @@ Open, with figures from run 07 (flow at commit `c931143`):
   are open.
 - The final revision's routing, eco stage, sign-off and views (run 08 ends
   at global route), and release 1.0.
+- CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 2,217 s at the
+  last landing, against an aim of 20 minutes; the flow lane (synthesis to
+  global placement) takes most of it.
 - The release run (run 09, `make signoff` from an empty build folder at
   commit `c7811f3`) took both revisions through global routing with the
   new synthesis. Run 10 continued it from the build folder at commit
@@ -132,9 +135,12 @@ installs the Python packages from the distribution.
 `make ci` runs the flow through global placement, the testbench and the
 mutants side by side on 15 threads, shared out by CI_FLOW_CORES,
 CI_BENCH_JOBS and CI_MUTANT_JOBS. The early run and the floorplan checks
-read the global placement (`PLACED=place-gp`). On a fresh copy with 4
-flow threads, that lane took 23.7 minutes, and the landing's whole CI run
-took 21 min 33 s (1,293 s) at commit `c7811f3`. Every part runs to the end
+read the global placement (`PLACED=place-gp`). On a fresh clone at commit
+`e8aca0b` with an empty build folder, the whole CI run took 2,028 s
+(33.8 min), of which the flow lane (synthesis to global placement on 8
+threads) took 1,774 s and the early run after it 244 s; the landing before
+took 2,217 s on the CI machine. Both are over the aim of 20 minutes, and
+the flow lane alone is over it. Every part runs to the end
 even when another fails, each writes its log to build/ci, and the last
 lines name the parts that failed. The final revision's testbench runs in CI
 (`final-bench`); its flow does not, since its placement would add another

@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 09f,c7811f3,global route,-1.3,-1,5.0,0,,158569,295.542x211.140,,final revision beside run 09 on 4 threads; 2 setup endpoints at -1.316 ps after the global-route repair
 10,3e6be91,detailed route (stopped),,,,0,,151920,295.542x211.140,,base route with router GCells of 1.14 um on 8 threads from run 09's global route; 36771 violations after iteration 1 and 4805 after iteration 2; peak 24.5 GB; stopped at 10% of iteration 3; 14-thread test of iteration 1 in runs/10
 10f,3e6be91,detailed route (stopped),,,,0,,158569,295.542x211.140,,final route beside the base on 8 threads; 39719 violations after iteration 1 (93 min 59 s; peak 24.3 GB); stopped at the start of iteration 2
+11,50389b7,GDS (eco stage stopped),14.9,0,-10.6,0,0,151940,295.542x211.140,,base routed on 14 threads with router GCells of 1.14 um from run 09 global route (flow c7811f3): 0 violations in 8 iterations 3 h 35 min peak 30.3 GB no swap; slack from sign-off before the eco stage (register comparison passes; hold at TT and FF port skew and slew open); eco route stopped on DRT-1231 during its retry

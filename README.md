@@ -11,40 +11,44 @@ residual gradient. The final revision blends the two estimates by a
 gradient weight; its RTL is the base RTL with eco/final.patch applied, and
 it is built in the base revision's floorplan.
 
-![base revision, run 07, cells by unit](runs/07-closure-pass.png)
+![base revision, run 11, routed, cells by unit](runs/11-base-route.png)
 
 The design is **not signed off**. The RTL of the base revision is frozen at
 commit `8db32d9`, and the die is fixed at 299.862 x 215.460 um
-(64,608 um2). The last sign-off is of run 07's routed base layout before
-its eco stage (`signoff run -D layout=base`, flow at commit `c931143`):
-SIGNOFF FAIL, with 25 checks passed, misses in slack, clocks and
-electrical, and the register comparison open. Each miss stands in
-signoff/pending with its figure. The eco stage, which repairs those misses
-on sign-off's own parasitics, has not yet run to its end on that layout.
+(64,608 um2). The last sign-off is of run 11's routed base layout before
+its eco stage (`signoff run -D layout=base`; synthesis to global route
+with the flow at commit `c7811f3`, routing on 14 threads from commit
+`50389b7`): setup met in both modes at every corner, the register
+comparison passed, and misses in hold at TT and FF, one port register's
+skew and eight slew pins. Each miss stands in signoff/pending with its
+figure. The eco stage, which repairs those misses on sign-off's own
+parasitics, has not yet run to its end on that layout.
 
 ## Targets and results
 
-Figures come from run 07's sign-off (runs/07-closure-pass.rst, flow at
-`c931143`, RTL at `8db32d9`) unless the last column names another run.
+Figures come from run 11's sign-off before the eco stage
+(runs/11-base-route.rst) unless the last column names another run; run 07
+is runs/07-closure-pass.rst (flow at `c931143`). Both have the RTL at
+`8db32d9`.
 runs/signoff.csv still holds run 06's recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload`, run 07 |
 | frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload`, run 07 |
-| setup, SS 0.63 V 100 C with OCV | 889 ps | -15.4 ps in func at SS (13 endpoints), +159.5 ps at TT, +7.5 ns in shift | runs/07, before the eco stage |
-| hold, SS and FF | met | -12.5 ps at SS, -14.9 ps at FF (38 endpoints), both modes | runs/07, before the eco stage |
-| port-register skew | within 44.45 ps of the mean | 1 of 310 over, 50.0 ps at SS | runs/07, before the eco stage |
+| setup, SS 0.63 V 100 C with OCV | 889 ps | +14.9 ps in func at SS, +171.6 ps at TT, +238.4 ps at FF, met in shift | runs/11, before the eco stage |
+| hold, SS and FF | met | +1.6 ps at SS, -3.2 ps at TT (5 endpoints), -10.6 ps at FF (43 endpoints), both modes | runs/11, before the eco stage |
+| port-register skew | within 44.45 ps of the mean | 1 of 310 over, 56.4 ps at SS (the first flop of scan chain 0) | runs/11, before the eco stage |
 | clock-pin slew | 60 ps at TT | worst 51.7 ps | runs/07 |
-| max slew | Liberty's 320 ps | 1 pin over at SS (333.6 ps), 9 at FF (323.2 ps) | runs/07, before the eco stage |
-| cells | about 46,000 placed | 143,726 synthesized, 151,833 as routed (size corrected in the specification) | runs/07 |
+| max slew | Liberty's 320 ps | 2 pins over at SS (338.0 ps), 6 at FF (324.3 ps) | runs/11, before the eco stage |
+| cells | about 46,000 placed | 151,940 as routed, macros included, fill and taps not (size corrected in the specification) | runs/11 |
 | outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 51.02% of the synthesized netlist | runs/07 |
 | global route | no overflow | 0 overflow, 14.86% of tracks | runs/07 |
-| detailed route | no violation | 0 violations; 3 h 38 min, peak 48.3 GB with a swap file | runs/07 |
+| detailed route | no violation | 0 violations in 8 iterations; 3 h 35 min on 14 threads, peak 30.3 GB, no swap | runs/11 |
 | SLVT share | at most 32% of cells | 21.4% | runs/07, placement |
-| IR drop | within 3% per rail | 0.76% VDD (5.3 mV), 1.07% VSS (7.5 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/07 |
+| IR drop | within 3% per rail | 0.96% VDD (6.7 mV), 0.90% VSS (6.3 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/11 |
 | power | | 197.2 mW on the workload (sign-off, TT) | runs/07 |
-| DRC and LVS | clean | 0 violations and LVS 7 of 7 (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/07 |
+| DRC and LVS | clean | 0 violations and LVS 7 of 7 (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/11 |
 | signal layers | M1 to M7 | M2 to M7 | runs/07 |
 | scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes | runs/06 |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | runs/07 sign-off |
@@ -65,31 +69,20 @@ scan, tie and utilization targets, the four-state reset run, the scan shift
 through every chain, the layout comparison) pass, and each fails on a
 broken input.
 
-Open, with figures from run 07 (flow at commit `c931143`):
+Open, with figures from run 11 (runs/11-base-route.rst):
 
-- Sign-off of the base revision. Before the eco stage, setup misses by
-  15.4 ps, hold by 14.9 ps at FF, one port register by 5.6 ps over the
-  skew window, and ten pins by up to 13.6 ps over the slew limit. The eco
-  stage's repair closes setup on sign-off's parasitics, but its route has
-  not finished yet, so no sign-off of the repaired layout exists.
-- The register comparison: the stock synthesis merged two delay-line
-  arrays of `u_chroma` into wide single-word registers, so 183 registers
-  differ from the RTL. Synthesis now maps every array to one register per
-  word first (commit `e1fe917`), which takes effect when both revisions
-  are built again from synthesis.
-- Detailed routing with the router's GCells at the global router's 0.57 um
-  needs about 48 GB, above the machine's 47 GB, so run 07 routed with a
-  swap file. The router keeps each batch of workers, about a quarter of the
-  die, until the batch ends (runs/09-release-run.rst). The route stage and
-  the eco stage now give the router GCells of 1.14 um
-  (flow/route_gcells.tcl). In run 10 (runs/10-route-gcells.rst) the base
-  route with them peaked at 24.5 GB over two iterations and converged as
-  run 07's did (36,771, then 4,805 violations), but its second iteration
-  took 100 minutes, so a full route is longer than run 07's 3 h 38 min on
-  8 threads. Routing and the eco stage now run alone on 14 threads, which
-  took the first iteration 1.25 to 1.4 times as fast in a test. No full
-  route has run with the new GCells, so the route's full time and peak
-  are open.
+- Sign-off of the base revision. Before the eco stage, hold misses by
+  10.6 ps at FF and 3.2 ps at TT, one port register is 11.9 ps over the
+  skew window, and eight pins are up to 18.0 ps over the slew limit;
+  setup is met. The eco stage's route stopped on a pin without an access
+  point (DRT-1231) that its repair had not touched, and its retry could not
+  end within the session, so no sign-off of the repaired layout exists.
+- Detailed routing with router GCells of 1.14 um (flow/route_gcells.tcl)
+  took 3 h 35 min on 14 threads and peaked at 30.3 GB without swap
+  (run 07 with 0.57 um: 3 h 38 min on 8 threads, 48.3 GB with a swap
+  file). The eco stage's route works over the whole die as well: its first
+  iteration reached 31.7 GB and took about half an hour before the stop.
+  The route now fits the machine; the time of the eco route is open.
 - The final revision's routing, eco stage, sign-off and views (run 08 ends
   at global route), and release 1.0.
 - CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 2,217 s at the
@@ -97,13 +90,12 @@ Open, with figures from run 07 (flow at commit `c931143`):
   global placement) takes most of it.
 - The release run (run 09, `make signoff` from an empty build folder at
   commit `c7811f3`) took both revisions through global routing with the
-  new synthesis. Run 10 continued it from the build folder at commit
-  `3e6be91` and stopped both detailed routes (base at 10% of its third
-  iteration, final after its first), since neither could end with its eco
-  stage within the session. No `make signoff` has run to its end since
-  run 06. A detailed route of one revision, its eco stage and its sign-off
-  together take longer than one working session, so the release run spans
-  sessions through the build folder.
+  new synthesis. Run 10 stopped both detailed routes; run 11 routed and
+  finished the base revision from the build folder and stopped in its eco
+  stage. No `make signoff` has run to its end since run 06. A detailed
+  route of one revision, its eco stage and its sign-off together take
+  longer than one working session, so the release run spans sessions
+  through the build folder.
 
 ## Tools
 
@@ -140,7 +132,12 @@ read the global placement (`PLACED=place-gp`). On a fresh clone at commit
 (33.8 min), of which the flow lane (synthesis to global placement on 8
 threads) took 1,774 s and the early run after it 244 s; the landing before
 took 2,217 s on the CI machine. Both are over the aim of 20 minutes, and
-the flow lane alone is over it. Every part runs to the end
+the flow lane alone is over it. In that lane synthesis took 770 s, of which
+ABC took 597 s mapping the 85 modules one after the other on one thread,
+and global placement took 670 s, of which the placer itself took 490 s at
+an average of two busy threads (logs of the fresh clone's run). Neither
+step is changed for CI's sake, since CI must run the flow that builds the
+sign-off database. Every part runs to the end
 even when another fails, each writes its log to build/ci, and the last
 lines name the parts that failed. The final revision's testbench runs in CI
 (`final-bench`); its flow does not, since its placement would add another

@@ -131,14 +131,17 @@ repair did not reach this pin. The likely path is that the router's first
 iteration routes again the nets of a worker that holds a violation,
 whether the eco stage touched them or not, and that the pin access of the
 eco route found no access point on this pin, which the full route had
-reached. Neither was read from the router's source, and why the access
-differs between the two router runs was not found.
+reached. Neither was read from the router's source. One cause was ruled
+out: the run of abutting cells in the pin's row, which the router's pin
+access treats as one group, is the flop and one old neighbour, so no new
+cell changed it. Why the access differs between the two router runs was
+not found.
 
 Sign-off of the routed layout before the eco stage
 --------------------------------------------------
 
 ``signoff run signoff/bergelmir_dms.toml -D layout=base -j 14`` read the
-finish stage's layout. It is the first sign-off of the build with one
+finish stage's layout and took 46 min 46 s. It is the first sign-off of the build with one
 register per array word, and the register comparison now passes, so its
 pending row is gone. Setup is met in both modes at every corner, and
 hold at SS. Hold at TT and FF, one port register and eight slew pins
@@ -155,6 +158,12 @@ remain, each under its pending row with the new figure.
            fail port_skew/func/SS/clk: 0.056357 ns (at most 0.04445), u_gf_v/u_mem_0/captured[60]$_DFF_P_/CLK at 0.5264, mean 0.47; 1 of 310 port registers over
    OPEN  electrical   9 of 13 items passed, 1268 s
            fail slew/func/SS: 2 pins over; worst u_gf_v/u_coef_align/rows[85]$_DFFE_PP_/SI 0.338 ns (at most 0.32)
+   SIGNOFF FAIL bergelmir_dms (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two failures are the pending rows of the register comparison and of
+setup, under which nothing fails any more. Both rows are removed, and the
+other misses stand under renewed rows. Sign-off has not run again with the
+new pending list.
 
 .. list-table:: Sign-off by class, run 07 and run 11, both before the eco stage
    :header-rows: 1
@@ -180,6 +189,12 @@ remain, each under its pending row with the new figure.
    * - IR drop, VDD / VSS
      - 0.76% / 1.07%
      - 0.96% / 0.90%
+   * - worst clock-pin slew
+     - 51.7 ps
+     - 46.4 ps
+   * - power on the workload, TT
+     - 197.2 mW
+     - 196.8 mW
    * - DRC, LVS, grid, macros, equivalence, gate-level runs
      - pass
      - pass
@@ -187,3 +202,13 @@ remain, each under its pending row with the new figure.
 The late port register and the hold misses on the scan inputs are the
 ones that the eco stage's scan-end swap and hold repair act on; the slew
 pins are the ones that its repair saw on the same parasitics.
+
+Not run
+-------
+
+The eco stage's retry and the rest of the stage, so there is no repaired
+layout, and sign-off, the scan shift simulation, the four-state reset run,
+the floorplan check and the clock report of it. The final revision's route
+(after run 10's first iteration) and everything after it. Only one route
+fits the machine's memory at a time, so the final revision routes after the
+base revision's eco stage.

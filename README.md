@@ -36,10 +36,10 @@ runs/signoff.csv still holds run 06's recorded figures.
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload`, run 07 |
 | frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload`, run 07 |
-| setup, SS 0.63 V 100 C with OCV | 889 ps | +14.9 ps in func at SS, +171.6 ps at TT, +238.4 ps at FF, met in shift | runs/11, before the eco stage |
+| setup, SS 0.63 V 100 C with OCV | 889 ps | +14.9 ps in func at SS, +171.6 ps at TT, +238.4 ps at FF, +7.5 ns in shift | runs/11, before the eco stage |
 | hold, SS and FF | met | +1.6 ps at SS, -3.2 ps at TT (5 endpoints), -10.6 ps at FF (43 endpoints), both modes | runs/11, before the eco stage |
 | port-register skew | within 44.45 ps of the mean | 1 of 310 over, 56.4 ps at SS (the first flop of scan chain 0) | runs/11, before the eco stage |
-| clock-pin slew | 60 ps at TT | worst 51.7 ps | runs/07 |
+| clock-pin slew | 60 ps at TT | worst 46.4 ps (sign-off) | runs/11 |
 | max slew | Liberty's 320 ps | 2 pins over at SS (338.0 ps), 6 at FF (324.3 ps) | runs/11, before the eco stage |
 | cells | about 46,000 placed | 151,940 as routed, macros included, fill and taps not (size corrected in the specification) | runs/11 |
 | outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 51.02% of the synthesized netlist | runs/07 |
@@ -47,12 +47,12 @@ runs/signoff.csv still holds run 06's recorded figures.
 | detailed route | no violation | 0 violations in 8 iterations; 3 h 35 min on 14 threads, peak 30.3 GB, no swap | runs/11 |
 | SLVT share | at most 32% of cells | 21.4% | runs/07, placement |
 | IR drop | within 3% per rail | 0.96% VDD (6.7 mV), 0.90% VSS (6.3 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/11 |
-| power | | 197.2 mW on the workload (sign-off, TT) | runs/07 |
+| power | | 196.8 mW on the workload (sign-off, TT), 63.3 mW of it in the macros | runs/11 |
 | DRC and LVS | clean | 0 violations and LVS 7 of 7 (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/11 |
 | signal layers | M1 to M7 | M2 to M7 | runs/07 |
 | scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes | runs/06 |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | runs/07 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/07 sign-off |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | runs/11 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/11 sign-off |
 
 ## What is closed and what is open
 

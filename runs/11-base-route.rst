@@ -132,9 +132,8 @@ iteration routes again the nets of a worker that holds a violation,
 whether the eco stage touched them or not, and that the pin access of the
 eco route found no access point on this pin, which the full route had
 reached. Neither was read from the router's source. One cause was ruled
-out: the run of abutting cells in the pin's row, which the router's pin
-access treats as one group, is the flop and one old neighbour, so no new
-cell changed it. Why the access differs between the two router runs was
+out: a new cell abutting the flop's group. The run of abutting cells in
+the pin's row is the flop and one old neighbour. Why the access differs between the two router runs was
 not found.
 
 Sign-off of the routed layout before the eco stage

@@ -12,3 +12,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 10,3e6be91,detailed route (stopped),,,,0,,151920,295.542x211.140,,base route with router GCells of 1.14 um on 8 threads from run 09's global route; 36771 violations after iteration 1 and 4805 after iteration 2; peak 24.5 GB; stopped at 10% of iteration 3; 14-thread test of iteration 1 in runs/10
 10f,3e6be91,detailed route (stopped),,,,0,,158569,295.542x211.140,,final route beside the base on 8 threads; 39719 violations after iteration 1 (93 min 59 s; peak 24.3 GB); stopped at the start of iteration 2
 11,50389b7,GDS (eco stage stopped),14.9,0,-10.6,0,0,151940,295.542x211.140,,base routed on 14 threads with router GCells of 1.14 um from run 09 global route (flow c7811f3): 0 violations in 8 iterations 3 h 35 min peak 30.3 GB no swap; slack from sign-off before the eco stage (register comparison passes; hold at TT and FF port skew and slew open); eco route stopped on DRT-1231 during its retry
+12a,d318b33,eco GDS (route not clean),,,,0,2012,,295.542x211.140,,base eco stage from run 11's finish: repair as run 11 (169 hold and 4 slew buffers); eco route stopped on DRT-1231 then its retry left 2012 violations (1831 on clock nets under the tree's non-default rule beside the rails); stage 3 h 57 min; router peak 34.2 GB; not signed off
+12b,ad2e7dc,eco GDS (route not clean),,,,0,202,,295.542x211.140,,as 12a with the non-default rule taken off before the eco route: DRT-1231 again then 202 violations left (router stalled after iteration 4 in the retry); eco stage 61 min; router peak 32.4 GB; not signed off

@@ -22,7 +22,10 @@ with the flow at commit `c7811f3`, routing on 14 threads from commit
 comparison passed, and misses in hold at TT and FF, one port register's
 skew and eight slew pins. Each miss stands in signoff/pending with its
 figure. The eco stage, which repairs those misses on sign-off's own
-parasitics, has not yet run to its end on that layout.
+parasitics, ran to its end in run 12 (runs/12-eco-route.rst) but left
+violations in its route: 2,012 with the clock nets under the tree's
+non-default rule, and 202 with the rule taken off (commit `ad2e7dc`), so
+no repaired layout is signed off.
 
 ## Targets and results
 
@@ -74,15 +77,19 @@ Open, with figures from run 11 (runs/11-base-route.rst):
 - Sign-off of the base revision. Before the eco stage, hold misses by
   10.6 ps at FF and 3.2 ps at TT, one port register is 11.9 ps over the
   skew window, and eight pins are up to 18.0 ps over the slew limit;
-  setup is met. The eco stage's route stopped on a pin without an access
-  point (DRT-1231) that its repair had not touched, and its retry could not
-  end within the session, so no sign-off of the repaired layout exists.
+  setup is met (run 11). The eco stage's route is not clean. In run 12a
+  the routed clock wires broke the tree's non-default rule of double
+  spacing beside the rails in the eco route's own check, 1,831 of its
+  2,012 violations. With the rule taken off before the eco route
+  (run 12b), 202 ordinary shorts and spacing faults remain, on which the
+  router stopped working after its fourth iteration. Both routes first
+  stopped on a pin without an access point (DRT-1231) that the repair had
+  not touched, and both stalls came in the retry, the second route call
+  of one session. A route in a session of its own has not been tried.
 - Detailed routing with router GCells of 1.14 um (flow/route_gcells.tcl)
   took 3 h 35 min on 14 threads and peaked at 30.3 GB without swap
-  (run 07 with 0.57 um: 3 h 38 min on 8 threads, 48.3 GB with a swap
-  file). The eco stage's route works over the whole die as well: its first
-  iteration reached 31.7 GB and took about half an hour before the stop.
-  The route now fits the machine; the time of the eco route is open.
+  (run 11). The eco stage took 61 min in run 12b (3 h 26 min in run 12a),
+  its router peaking at 32.4 GB without swap.
 - The final revision's routing, eco stage, sign-off and views (run 08 ends
   at global route), and release 1.0.
 - CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 2,217 s at the
@@ -92,10 +99,11 @@ Open, with figures from run 11 (runs/11-base-route.rst):
   commit `c7811f3`) took both revisions through global routing with the
   new synthesis. Run 10 stopped both detailed routes; run 11 routed and
   finished the base revision from the build folder and stopped in its eco
-  stage. No `make signoff` has run to its end since run 06. A detailed
-  route of one revision, its eco stage and its sign-off together take
-  longer than one working session, so the release run spans sessions
-  through the build folder.
+  stage, and run 12 ran that stage to its end with violations left. No
+  `make signoff` has run to its end since run 06. A detailed route of one
+  revision, its eco stage and its sign-off together take longer than one
+  working session, so the release run spans sessions through the build
+  folder.
 
 ## Tools
 

@@ -180,9 +180,27 @@ stopped on the 2,012 of run 12a after its fifth: every later iteration
 took no time. Both stalls came in the retry, the second ``detailed_route``
 call of one OpenROAD session after the first had stopped with an error.
 The full route of run 11, one call, went on working through eight
-iterations to zero. A route of the eco layout in a session of its own
-would show whether the stall belongs to the retry in the same session;
-it has not been run.
+iterations to zero.
+
+Run 12c tried a route of run 12b's eco database in a session of its own:
+a scratch script outside the flow read ``eco/6_1_fill.odb`` (152,142 nets
+with guides), removed the fillers, set the router GCells of
+``flow/route_gcells.tcl`` and called ``detailed_route`` once, on 12
+threads, beside the eco variant's final report. Pin access took 13 min
+37 s, and the first iteration found no violation and no pin without access
+point:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 02:08:55, elapsed time = 00:12:21, memory = 22203.49 (MB), peak = 26543.41 (MB)
+
+The session took 27 min 26 s and peaked at 26.5 GB. This points to the
+retry in the same session as the reason why the 202 faults of run 12b
+stayed, and a fresh route session cleared them here. The database of run 12c was written outside the build
+folder, has no final report, GDS or sign-off, and is not a result of the
+flow. The eco stage is to route in a session of its own after the repair,
+and again in a new session after a DRT-1231 stop.
 
 The eco variant's final report and GDS were then made from run 12b's
 database with the flow's own targets (``do-6_report do-gds`` with
@@ -210,8 +228,9 @@ the repair.
 Not run
 -------
 
-Sign-off of either eco layout, since neither is routed clean, and with it
-the scan shift simulation, the four-state reset run, the floorplan check
-and the clock report of a repaired layout. The route in a session of its
-own. The final revision's route and everything after it. The pending rows
-keep run 11's figures from before the eco stage.
+Sign-off of any eco layout, since the flow's own eco layouts are not
+routed clean and run 12c's is no flow result, and with it the scan shift
+simulation, the four-state reset run, the floorplan check and the clock
+report of a repaired layout. The eco stage with its route in a session of
+its own. The final revision's route and everything after it. The pending
+rows keep run 11's figures from before the eco stage.

@@ -14,3 +14,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 11,50389b7,GDS (eco stage stopped),14.9,0,-10.6,0,0,151940,295.542x211.140,,base routed on 14 threads with router GCells of 1.14 um from run 09 global route (flow c7811f3): 0 violations in 8 iterations 3 h 35 min peak 30.3 GB no swap; slack from sign-off before the eco stage (register comparison passes; hold at TT and FF port skew and slew open); eco route stopped on DRT-1231 during its retry
 12a,d318b33,eco GDS (route not clean),,,,0,2012,,295.542x211.140,,base eco stage from run 11's finish: repair as run 11 (169 hold and 4 slew buffers); eco route stopped on DRT-1231 then its retry left 2012 violations (1831 on clock nets under the tree's non-default rule beside the rails); stage 3 h 57 min; router peak 34.2 GB; not signed off
 12b,ad2e7dc,eco GDS (route not clean),,,,0,202,,295.542x211.140,,as 12a with the non-default rule taken off before the eco route: DRT-1231 again then 202 violations left (router stalled after iteration 4 in the retry); eco stage 61 min; router peak 32.4 GB; not signed off
+12c,ad2e7dc,detailed route (scratch),,,,0,0,,295.542x211.140,,scratch script outside the flow: run 12b's eco database routed again in a session of its own on 12 threads; 0 violations after iteration 1 and no DRT-1231; 27 min 26 s; peak 26.5 GB; no report or GDS; not a flow result

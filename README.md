@@ -85,7 +85,10 @@ Open, with figures from run 11 (runs/11-base-route.rst):
   router stopped working after its fourth iteration. Both routes first
   stopped on a pin without an access point (DRT-1231) that the repair had
   not touched, and both stalls came in the retry, the second route call
-  of one session. A route in a session of its own has not been tried.
+  of one session. A scratch route of run 12b's eco database in a new
+  session (run 12c, outside the flow) ended its first iteration with no
+  violation in 27 min, so the eco stage is to route in a session of its
+  own; that change is not made yet.
 - Detailed routing with router GCells of 1.14 um (flow/route_gcells.tcl)
   took 3 h 35 min on 14 threads and peaked at 30.3 GB without swap
   (run 11). The eco stage took 61 min in run 12b (3 h 26 min in run 12a),

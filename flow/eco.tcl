@@ -1,7 +1,6 @@
 # timing and slew repair on the routed database with the parasitics that
-# sign-off extracts from it. the nets that the repair touches are routed
-# again, and the result is written as the fill stage of the eco variant,
-# from which the flow writes the final database, netlist and GDS.
+# sign-off extracts from it. the nets that the repair touches lose their
+# wires and get new guides, for the eco route that follows.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -82,7 +81,6 @@ foreach net $touched {
 }
 utl::report "eco: [llength $touched] nets to route again"
 global_route -end_incremental
-source flow/route_gcells.tcl
 
 # the clock nets were routed under the tree's non-default rule of double
 # spacing. read back from the database, their pin patches beside the rails
@@ -97,56 +95,11 @@ foreach net [$block getNets] {
 }
 utl::report "eco: non-default rule taken off $ruled nets"
 
-# the router can stop on a pin without an access point (DRT-1231), on a net
-# that the repair did not touch. the nets of that cell and of its neighbours
-# within a micrometre lose their wires, and the route runs again.
-proc nets_near {inst} {
-    set block [ord::get_db_block]
-    set margin [expr {[$block getDbUnitsPerMicron]}]
-    set box [$inst getBBox]
-    set nets {}
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
-        if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
-        }
-    }
-    return $nets
-}
-
-set eco_log $::env(LOG_DIR)/7_eco.log
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
-    puts "eco: detailed route stopped: $message"
-    flush stdout
-    after 2000
-    set stream [open $eco_log]
-    set lines [split [read $stream] "\n"]
-    close $stream
-    set stopped {}
-    foreach line $lines {
-        if {![regexp {Pin (\S+) does not have access point} $line -> pin]} continue
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} continue
-        lappend stopped {*}[nets_near $inst]
-    }
-    set stopped [lsort -unique $stopped]
-    if {$attempt == 3 || $stopped eq {}} { error "eco: detailed route failed after $attempt attempts: $message" }
-    foreach net $stopped {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    utl::report "eco: [llength $stopped] nets near the pins without access lose their wires"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
+# the detailed route runs in a session of its own (flow/eco_route.tcl).
+# begun in this session, after the repair, it stopped on DRT-1231 in runs 11
+# and 12, and the retry in the same session stalled, while the same
+# database routed clean in a new session.
 set eco_results $::env(ECO_RESULTS)
 file mkdir $eco_results
-write_db $eco_results/6_1_fill.odb
-write_sdc -no_timestamp $eco_results/6_1_fill.sdc
-file copy -force $eco_results/6_1_fill.sdc $eco_results/5_route.sdc
+write_db $eco_results/7_1_repair.odb
+write_sdc -no_timestamp $eco_results/7_1_repair.sdc

@@ -31,7 +31,7 @@ ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_R
 FINISH_INPUTS      = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/bergelmir_dms/eco
 ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco.tcl flow/scan_ends.tcl \
-	flow/port_registers.tcl flow/route_gcells.tcl
+	flow/port_registers.tcl flow/route_gcells.tcl flow/eco_route.tcl
 
 # a stage runs again only when the digest of its inputs and settings differs
 # from the one recorded after its last run, so a new date alone changes nothing
@@ -80,13 +80,22 @@ finish: route
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
 
 # repair on the routed database with the parasitics that sign-off extracts
-# from it, then the final report and GDS of the eco variant, which
-# sign-off reads
+# from it, the route of the repaired database in new sessions (at most
+# three, each after a stop on a pin without access), then the final report
+# and GDS of the eco variant, which sign-off reads
 ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
+ECO_ROUTE = attempt=1 && input=$(ECO_RESULTS)/7_1_repair.odb && \
+	until $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$attempt \
+		ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE_INPUT=$$input ECO_ROUTE_ATTEMPT=$$attempt; do \
+		input=$(ECO_RESULTS)/7_2_retry_$$attempt.odb && [ $$attempt -lt 3 ] && [ -e $$input ] || exit 1; \
+		attempt=$$((attempt + 1)); \
+	done
 eco: finish
 	$(call flow_stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,\
+		rm -f $(ECO_RESULTS)/7_2_retry_*.odb && \
 		signoff run $(CONFIG) -D layout=base --only parasitics -j $(FLOW_CORES) --out $(ECO_PARASITICS) && \
-		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS=$(ECO_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics && \
+		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_repair ECO_RESULTS=$(ECO_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics && \
+		$(ECO_ROUTE) && \
 		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
 early: $(PLACED)

@@ -9,9 +9,9 @@ the chip holds two instances of the block. The block has two revisions,
 base and final, built in one outline with the same pins, macro placement
 and power grid.
 
-The block is not signed off. Figures taken from a layout come from run 06,
-the first full pass of the base revision, and will change with the next
-run (Figures from run 06).
+The block is not signed off. Figures taken from a layout come from run 13,
+the base revision after its eco stage, whose sign-off leaves two misses at
+the FF corner, unless they name run 06 (Figures from runs 06 and 13).
 
 Revisions
 ---------
@@ -170,9 +170,9 @@ um (28 straps) and the ``VDD`` straps at x = 6.16 + 10.8k um (27 straps).
 The chip grid reaches them from the Pad layer through V9 and must feed
 every strap.
 
-The sign-off of run 06 gives 196.3 mW at TT on the testbench workload, one
-pixel per cycle. That is 280 mA in each rail at 0.70 V for one engine, and
-561 mA for both. The figure is an estimate, since the macros draw their
+The sign-off of run 13 gives 196.8 mW at TT on the testbench workload, one
+pixel per cycle. That is 281 mA in each rail at 0.70 V for one engine, and
+562 mA for both. The figure is an estimate, since the macros draw their
 Liberty power from typical-only views (about 3.2 mW for each macro, above
 the specification's estimates of 2.5 mW and 1.5 mW).
 
@@ -196,9 +196,9 @@ other half.
    * - share of the block, M9 pins to the cells
      - 1.5% (10.5 mV)
      - 1.5% (10.5 mV)
-   * - block in run 06, fed at every M9 pin (estimate)
-     - 0.80% (5.6 mV)
-     - 0.71% (5.0 mV)
+   * - block in run 13, fed at every M9 pin (estimate)
+     - 0.96% (6.7 mV)
+     - 0.90% (6.3 mV)
 
 Clock
 -----
@@ -210,25 +210,26 @@ uncertainty, the specification's, which the jitter of the chip clock at the
 pin must stay within.
 
 The clock tree starts at ``clk`` and reaches 20,179 register clock pins
-(run 06) and the 20 SRAM clock pins. The record of run 06 gives the late arrival at the
-registers from the input of the driver that the constraints assume. The
-timing models give the clock tree path from the pin itself, underated, to
-every register and SRAM.
+and the 20 SRAM clock pins. The clock report of run 13 (``make
+clock-report``) gives the late arrival at the registers from the input of
+the driver that the constraints assume, with their derates. The timing
+models of run 06 give the clock tree path from the pin itself, underated,
+to every register and SRAM.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - registers, late, from the assumed driver (run 06 record)
+     - registers, late, from the assumed driver (run 13 clock report)
      - clock tree path of the models, rising edge (run 06 layout)
    * - SS
-     - 379.2 to 531.6 ps, mean 469.5 ps
+     - 417.8 to 566.6 ps, mean 504.3 ps
      - 278.3 to 451.2 ps
    * - TT
-     - not recorded
+     - 317.0 to 439.7 ps, mean 380.5 ps
      - 222.7 to 374.2 ps
    * - FF
-     - 234.6 to 355.7 ps, mean 288.9 ps
+     - 262.6 to 371.2 ps, mean 313.0 ps
      - 190.2 to 331.3 ps
 
 The chip clock tree must reach ``clk`` ahead of the spine's registers by
@@ -278,8 +279,9 @@ covers the noise stage across the spine. The block's constraints drive
 every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 5 fF.
 ``rst_n``, ``test_mode`` and ``scan_en`` have no port budget.
 
-In run 06, 29 of the 310 port registers lie beyond 44.45 ps of the mean,
-by up to 82.7 ps at SS, which is one of the open sign-off misses.
+In run 13 every one of the 310 port registers lies within 44.45 ps of the
+mean (476.5 to 541.9 ps at SS, mean 507.6 ps, in the clock report; worst
+34.3 ps from the mean in sign-off).
 
 Output ready latency
 --------------------
@@ -308,7 +310,7 @@ Scan and test
 
 Every flip-flop except the two of the reset synchronizer is an ``SDFH``
 scan flop. The flops are stitched by location into 16 chains of 1,261 to
-1,262 flops (run 06), each chain covering one vertical strip of the core.
+1,262 flops (run 13), each chain covering one vertical strip of the core.
 The chain order is in the netlist.
 
 .. list-table::
@@ -361,26 +363,25 @@ Two engines
 -----------
 
 Each instance has its own streams, reset and scan ports, so the chip
-carries 32 chains from both. Both draw about 561 mA in each rail
-together (run 06, an estimate). The drop of each instance is held to the
+carries 32 chains from both. Both draw about 562 mA in each rail
+together (run 13, an estimate). The drop of each instance is held to the
 block's share alone, so the chip grid must meet its own share at the pins
 of both instances at once.
 
-Figures from run 06
--------------------
+Figures from runs 06 and 13
+---------------------------
 
-Run 06 took the base revision through the flow to GDS, and its sign-off
-failed in rtl, slack (hold), clocks (port skew, clock slew) and electrical
-(max slew, scan port buffers). Every miss stands with its figure in the
-sign-off pending list, and an ECO stage on the routed database is the next
-step. The views of the shipping layout are built from that stage's eco
-variant.
+Run 13 took the base revision through its eco stage, and its sign-off
+passes every class but two misses at the FF corner: hold by 2.3 ps on two
+endpoints, and the slew of one scan-enable net by 4.3 ps. Both stand with
+their figures in the sign-off pending list. The views of the shipping
+layout are built from the eco variant, and none has been built from run
+13's layout yet.
 
-These figures come from run 06 and will change with the next run: the
-clock arrivals and clock tree paths, the power and currents, the block's
-IR drop, the port-register spread, the chain lengths, and everything in
-the views. The arc shift of the clock driving cell and the models'
-indifference to the derates were seen on models written from run 06's
-layout. The outline, the pins, the layers, the power grid, the port
-budgets, the uncertainty, the output ready latency, the reset rules and the
-scan ports are fixed for both revisions.
+The power, the currents, the block's IR drop, the clock arrivals, the
+port-register spread and the chain lengths come from run 13. The clock
+tree paths of the timing models, the arc shift of the clock driving cell
+and the models' indifference to the derates were seen on models written
+from run 06's layout. The outline, the pins, the layers, the power grid,
+the port budgets, the uncertainty, the output ready latency, the reset
+rules and the scan ports are fixed for both revisions.

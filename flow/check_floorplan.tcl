@@ -274,13 +274,14 @@ pins on [join [dict keys $pin_layers] {, }] (top signal layer $top_signal_layer)
 }
 
 # scan flops, clock gates and chains
+# a net is followed through buffers, the eco stage's hold buffers included
 proc through_buffers {net} {
     set found [list $net]
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending current]
         foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal] || ![string match BUFx* [[[$iterm getInst] getMaster] getName]]} continue
+            if {![$iterm isInputSignal] || ![regexp {^(BUFx|HB)} [[[$iterm getInst] getMaster] getName]]} continue
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $found} {
                     lappend found [$output getNet]

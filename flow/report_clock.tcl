@@ -8,6 +8,16 @@ set mode $::env(CLOCK_MODE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# with its test pin held at 1, a clock gate's CLK to GCLK arc is disabled by
+# constant in this timer, which leaves every gated register without a clock
+# in the shift mode. the scan-enable pins of the flops take the constant
+# instead of the scan_en port, so that the gates pass the clock and every
+# flop still selects its scan input.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+}
 source $::env(LAYER_PARASITICS_FILE)
 set spef $::env(RESULTS_DIR)/$stage.spef
 if {[file exists $spef]} {
@@ -24,7 +34,7 @@ report_worst_slack -max
 
 proc arrival {pin min_max} {
     set value [get_property $pin arrival_${min_max}_rise]
-    if {![string is double -strict $value]} { error "no clock arrival at [get_full_name $pin]" }
+    if {![string is double -strict $value] || abs($value) > 1e9} { error "no clock arrival at [get_full_name $pin]" }
     return $value
 }
 

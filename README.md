@@ -11,51 +11,49 @@ residual gradient. The final revision blends the two estimates by a
 gradient weight; its RTL is the base RTL with eco/final.patch applied, and
 it is built in the base revision's floorplan.
 
-![base revision, run 11, routed, cells by unit](runs/11-base-route.png)
+![base revision, run 13, eco layout, cells by unit](runs/13-eco-signoff.png)
 
 The design is **not signed off**. The RTL of the base revision is frozen at
 commit `8db32d9`, and the die is fixed at 299.862 x 215.460 um
-(64,608 um2). The last sign-off is of run 11's routed base layout before
-its eco stage (`signoff run -D layout=base`; synthesis to global route
-with the flow at commit `c7811f3`, routing on 14 threads from commit
-`50389b7`): setup met in both modes at every corner, the register
-comparison passed, and misses in hold at TT and FF, one port register's
-skew and eight slew pins. Each miss stands in signoff/pending with its
-figure. The eco stage, which repairs those misses on sign-off's own
-parasitics, ran to its end in run 12 (runs/12-eco-route.rst) but left
-violations in its route: 2,012 with the clock nets under the tree's
-non-default rule, and 202 with the rule taken off (commit `ad2e7dc`), so
-no repaired layout is signed off.
+(64,608 um2). The last sign-off is of run 13's base layout after its eco
+stage (`signoff run` on the eco variant; synthesis to global route with
+the flow at commit `c7811f3`, routing from commit `50389b7`, eco stage at
+commit `a1cb9c9`): 26 classes pass, and two misses remain open, both at
+the FF corner. Hold misses by 2.3 ps on 2 of 42,404 endpoints, and 6 pins
+of one scan-enable net are up to 4.3 ps over the slew limit. Both stand
+in signoff/pending with their figures. The eco stage has changes for both
+(runs/13-eco-signoff.rst) that have not run through the stage yet.
 
 ## Targets and results
 
-Figures come from run 11's sign-off before the eco stage
-(runs/11-base-route.rst) unless the last column names another run; run 07
-is runs/07-closure-pass.rst (flow at `c931143`). Both have the RTL at
-`8db32d9`.
+Figures come from run 13's sign-off of the eco layout
+(runs/13-eco-signoff.rst) unless the last column names another run; run 07
+is runs/07-closure-pass.rst (flow at `c931143`) and run 11 is
+runs/11-base-route.rst. All have the RTL at `8db32d9`.
 runs/signoff.csv still holds run 06's recorded figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload`, run 07 |
-| frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload`, run 07 |
-| setup, SS 0.63 V 100 C with OCV | 889 ps | +14.9 ps in func at SS, +171.6 ps at TT, +238.4 ps at FF, +7.5 ns in shift | runs/11, before the eco stage |
-| hold, SS and FF | met | +1.6 ps at SS, -3.2 ps at TT (5 endpoints), -10.6 ps at FF (43 endpoints), both modes | runs/11, before the eco stage |
-| port-register skew | within 44.45 ps of the mean | 1 of 310 over, 56.4 ps at SS (the first flop of scan chain 0) | runs/11, before the eco stage |
-| clock-pin slew | 60 ps at TT | worst 46.4 ps (sign-off) | runs/11 |
-| max slew | Liberty's 320 ps | 2 pins over at SS (338.0 ps), 6 at FF (324.3 ps) | runs/11, before the eco stage |
-| cells | about 46,000 placed | 151,940 as routed, macros included, fill and taps not (size corrected in the specification) | runs/11 |
-| outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 51.02% of the synthesized netlist | runs/07 |
+| throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload`, run 13 sign-off |
+| frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload`, run 13 sign-off |
+| setup, SS 0.63 V 100 C with OCV | 889 ps | +13.0 ps in func at SS, +170.2 ps at TT, +238.8 ps at FF, +7.48 ns in shift | runs/13 |
+| hold, SS and FF | met | +6.8 ps at SS, +4.7 ps at TT, **-2.3 ps at FF (2 endpoints)**, both modes | runs/13 |
+| port-register skew | within 44.45 ps of the mean | 0 of 310 over, worst 34.3 ps at SS | runs/13 |
+| clock-pin slew | 60 ps at TT | worst 46.4 ps (sign-off) | runs/13 |
+| max slew | Liberty's 320 ps | 0 pins over at SS and TT, **6 at FF (324.3 ps, one scan-enable net)** | runs/13 |
+| max capacitance | Liberty's limit | 0 pins over (worst 19.3 of 23.0 fF at FF) | runs/13 |
+| cells | about 46,000 placed | 152,093 as placed after the eco stage, macros included, fill and taps not (size corrected in the specification) | runs/13 |
+| outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 51.32% of the synthesized netlist, 56.7% as placed | runs/13, `make check-final` |
 | global route | no overflow | 0 overflow, 14.86% of tracks | runs/07 |
-| detailed route | no violation | 0 violations in 8 iterations; 3 h 35 min on 14 threads, peak 30.3 GB, no swap | runs/11 |
-| SLVT share | at most 32% of cells | 21.4% | runs/07, placement |
-| IR drop | within 3% per rail | 0.96% VDD (6.7 mV), 0.90% VSS (6.3 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/11 |
-| power | | 196.8 mW on the workload (sign-off, TT), 63.3 mW of it in the macros | runs/11 |
-| DRC and LVS | clean | 0 violations and LVS 7 of 7 (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/11 |
-| signal layers | M1 to M7 | M2 to M7 | runs/07 |
-| scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes | runs/06 |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | runs/11 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/11 sign-off |
+| detailed route | no violation | 0 violations in 8 iterations; 3 h 35 min on 14 threads, peak 30.3 GB, no swap (run 11); eco route 0 violations, 23 min, peak 27.4 GB (run 13) | runs/11, runs/13 |
+| SLVT share | at most 32% of cells | 21.4% | runs/13, `make check-final` |
+| IR drop | within 3% per rail | 0.96% VDD (6.73 mV), 0.90% VSS (6.29 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/13 |
+| power | | 196.8 mW on the workload (sign-off, TT), 63.3 mW of it in the macros | runs/13 |
+| DRC and LVS | clean | 0 violations and LVS 7 of 7 (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/13 |
+| signal layers | M1 to M7 | M2 to M7 | runs/13, `make check-final` |
+| scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes | runs/13 |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | runs/13 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/13 sign-off |
 
 ## What is closed and what is open
 
@@ -72,38 +70,31 @@ scan, tie and utilization targets, the four-state reset run, the scan shift
 through every chain, the layout comparison) pass, and each fails on a
 broken input.
 
-Open, with figures from run 11 (runs/11-base-route.rst):
+Open, with figures from run 13 (runs/13-eco-signoff.rst):
 
-- Sign-off of the base revision. Before the eco stage, hold misses by
-  10.6 ps at FF and 3.2 ps at TT, one port register is 11.9 ps over the
-  skew window, and eight pins are up to 18.0 ps over the slew limit;
-  setup is met (run 11). The eco stage's route is not clean. In run 12a
-  the routed clock wires broke the tree's non-default rule of double
-  spacing beside the rails in the eco route's own check, 1,831 of its
-  2,012 violations. With the rule taken off before the eco route
-  (run 12b), 202 ordinary shorts and spacing faults remain, on which the
-  router stopped working after its fourth iteration. Both routes first
-  stopped on a pin without an access point (DRT-1231) that the repair had
-  not touched, and both stalls came in the retry, the second route call
-  of one session. A scratch route of run 12b's eco database in a new
-  session (run 12c, outside the flow) ended its first iteration with no
-  violation in 27 min, so the eco stage is to route in a session of its
-  own; that change is not made yet.
-- Detailed routing with router GCells of 1.14 um (flow/route_gcells.tcl)
-  took 3 h 35 min on 14 threads and peaked at 30.3 GB without swap
-  (run 11). The eco stage took 61 min in run 12b (3 h 26 min in run 12a),
-  its router peaking at 32.4 GB without swap.
+- Sign-off of the base revision. After the eco stage, hold misses by
+  2.3 ps at FF on two endpoints: one path that had +6.2 ps before the eco
+  route, above the repair's 5 ps margin, and one input path that the eco
+  session timed from another reference register than sign-off does. Six
+  pins of one scan-enable net in `u_gf_h` are 324.3 ps at FF against
+  320 ps, a net that `repair_design` takes as within the limit on its own
+  wire estimate. The eco stage now reads the constraints after the
+  extracted parasitics, splits the loads of every net still over the slew
+  limit, and repairs hold to 10 ps; a trial of the repair step alone ended
+  at +2.24 ps on its own estimate with 2,085 nets to route. That stage has
+  not been run through routing and sign-off yet.
+- The eco route works in new sessions: the first attempt stopped on a pin
+  without an access point (DRT-1231), as in runs 11 and 12, and the second
+  attempt ended clean in 23 min, peaking at 27.4 GB. The eco stage took
+  88 min (run 13).
 - The final revision's routing, eco stage, sign-off and views (run 08 ends
   at global route), and release 1.0.
-- CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 2,217 s at the
+- CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 1,904 s at the
   last landing, against an aim of 20 minutes; the flow lane (synthesis to
   global placement) takes most of it.
-- The release run (run 09, `make signoff` from an empty build folder at
-  commit `c7811f3`) took both revisions through global routing with the
-  new synthesis. Run 10 stopped both detailed routes; run 11 routed and
-  finished the base revision from the build folder and stopped in its eco
-  stage, and run 12 ran that stage to its end with violations left. No
-  `make signoff` has run to its end since run 06. A detailed route of one
+- No `make signoff` has run to its end since run 06. The release run
+  (run 09) took both revisions through global routing, and runs 11 to 13
+  took the base revision on from the build folder. A detailed route of one
   revision, its eco stage and its sign-off together take longer than one
   working session, so the release run spans sessions through the build
   folder.
@@ -122,7 +113,7 @@ installs the Python packages from the distribution.
     make bench          # signoff run --only lock,design,bench
     make place          # synthesis, floorplan and placement under build/flow (make place-gp stops after global placement)
     make finish         # the flow on to the clock tree, routing and GDS
-    make eco            # sign-off's parasitics of the routed layout, repair and scan-end swap on it, its own GDS
+    make eco            # sign-off's parasitics of the routed layout, repair and scan-end swap on it, its route in new sessions, its own GDS
     make signoff        # from a clean checkout, for each revision: GDS, eco, signoff run, scan shift, reset run, final floorplan check,
                         # clock report; then the layout comparison and both revisions' hand-off views
     make clock-report   # clock arrivals and every port register, per mode and corner, on the eco layout

@@ -2,11 +2,20 @@
 # sign-off extracts from it. the nets that the repair touches lose their
 # wires and get new guides, for the eco route that follows.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 set block [ord::get_db_block]
+
+# the port delays count from the register nearest the mean clock arrival.
+# 6_final.sdc keeps the one that the flow chose on estimated wires, and
+# sign-off chooses again on the extracted ones, which moved the port paths
+# by some picoseconds (run 13). the constraints are read after the
+# parasitics, so that this session chooses as sign-off does.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
 
 proc eco_report {stage} {
     puts "eco: $stage"
@@ -40,6 +49,64 @@ foreach object $port_objects { $object setDoNotTouch 1 }
 remove_fillers
 global_route -start_incremental
 repair_design_helper
+
+# repair_design buffers a net by its own estimate of the wire, which left
+# the scan-enable nets in u_gf_h within the slew limit while their extracted
+# wires gave 324 ps at FF (run 13). every net still over the limit on the
+# extracted parasitics gets a copy of its driver, which takes the half of
+# the loads farther from the driver.
+proc box_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slow_nets {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    lappend slow_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+}
+set units [$block getDbUnitsPerMicron]
+set split 0
+foreach net_name [lsort -unique $slow_nets] {
+    set net [get_nets $net_name]
+    if {[[sta::sta_to_db_net $net] isDoNotTouch]} continue
+    set driver ""
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            lappend loads $pin
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    lassign [box_centre [[sta::sta_to_db_pin $driver] getInst]] driver_x driver_y
+    set ranked {}
+    foreach pin $loads {
+        lassign [box_centre [[sta::sta_to_db_pin $pin] getInst]] x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    }
+    set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    set far_pins {}
+    foreach entry $far {
+        lassign $entry distance x y pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend far_pins $pin
+    }
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {![string match BUF* $master]} { set master BUFx4_ASAP7_75t_R }
+    set location [list [expr {$sum_x / [llength $far] / double($units)}] [expr {$sum_y / [llength $far] / double($units)}]]
+    insert_buffer -buffer_cell $master -net $net -load_pins $far_pins -location $location -buffer_name eco_split_$split
+    utl::report "eco: $net_name split, [llength $far_pins] of [llength $loads] loads behind eco_split_$split ($master)"
+    incr split
+}
+
+# the route moved hold slack by up to 8.5 ps on paths that the repair did
+# not touch (run 13), so hold is repaired to a margin of 10 ps here
+set ::env(HOLD_SLACK_MARGIN) 10
 repair_timing_helper
 foreach object $port_objects { $object setDoNotTouch 0 }
 
@@ -95,10 +162,9 @@ foreach net [$block getNets] {
 }
 utl::report "eco: non-default rule taken off $ruled nets"
 
-# the detailed route runs in a session of its own (flow/eco_route.tcl).
-# begun in this session, after the repair, it stopped on DRT-1231 in runs 11
-# and 12, and the retry in the same session stalled, while the same
-# database routed clean in a new session.
+# the detailed route runs in sessions of its own (flow/eco_route.tcl). after
+# a stop on DRT-1231, a retry in the same session stalled at 202 violations
+# (run 12), and the same retry in a new session ended clean (run 13).
 set eco_results $::env(ECO_RESULTS)
 file mkdir $eco_results
 write_db $eco_results/7_1_repair.odb

@@ -375,8 +375,9 @@ Run 13 took the base revision through its eco stage, and its sign-off
 passes every class but two misses at the FF corner: hold by 2.3 ps on two
 endpoints, and the slew of one scan-enable net by 4.3 ps. Both stand with
 their figures in the sign-off pending list. The views of the shipping
-layout are built from the eco variant, and none has been built from run
-13's layout yet.
+layout are built from the eco variant. ``make handoff`` built the base
+revision's views from run 13's layout in 9 min 52 s on one thread, and
+the clock tree paths of those models were not read.
 
 The power, the currents, the block's IR drop, the clock arrivals, the
 port-register spread and the chain lengths come from run 13. The clock

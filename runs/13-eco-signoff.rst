@@ -216,5 +216,7 @@ Not run
 -------
 
 The eco stage with these fixes, and its sign-off. The base hand-off views
-of this layout. The final revision's route was still running when this
-record was written.
+of this layout were built (``make handoff HANDOFF_CORES=1``, 9 min 52 s),
+and of them only the timing sessions' own worst slacks were read (SS
+setup +13.01 ps, FF hold -2.30 ps, as in sign-off), not the models. The final revision's route was
+still running when this record was written.

@@ -212,11 +212,63 @@ RSZ-0064, since not every endpoint reached the margin), legalized 1,055
 new cells and left 2,085 nets to route, against 339 in run 13. The trial
 was not routed or signed off.
 
+Final revision route
+--------------------
+
+``make final-route`` ran beside the base eco stage's report, its sign-off
+and own checks, at commit ``a1cb9c9`` on 14 threads, from run 09's final
+global route (158,569 cells, 0 overflow). It ended with no violation.
+
+.. image:: 13-final-route.png
+
+The picture is the final revision's routed layout (``make layout-image``
+on ``build/final/flow``, ``IMAGE_STAGE=5_route``).
+
+.. list-table:: Final revision route
+   :header-rows: 1
+
+   * - step
+     - violations at its end
+     - time
+   * - pin access
+     -
+     - 10 min 39 s
+   * - iteration 1
+     - 39,719
+     - 70 min 13 s
+   * - iteration 2
+     - 5,125
+     - 58 min 12 s
+   * - iteration 3
+     - 4,643
+     - 54 min 35 s
+   * - iteration 4
+     - 148
+     - 37 min 48 s
+   * - iteration 5
+     - 7
+     - 6 min 34 s
+   * - iterations 6 to 8
+     - 3, 3, 0
+     - 4 min together
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 44:02:20, elapsed time = 03:51:30, memory = 21971.48 (MB), peak = 28308.62 (MB)
+
+The router took 3 h 51 min and peaked at 28.3 GB in its own figure; the
+stage took 4 h 6 min. Beside the base sign-off the machine held up to
+39.5 GB in OpenROAD and Yosys processes and put 5 GB into the swap file
+(samples every 30 s), so this route's time is not one of a route alone.
+The finish stage of the final revision followed it (``make
+final-finish``).
+
 Not run
 -------
 
-The eco stage with these fixes, and its sign-off. The base hand-off views
-of this layout were built (``make handoff HANDOFF_CORES=1``, 9 min 52 s),
-and of them only the timing sessions' own worst slacks were read (SS
-setup +13.01 ps, FF hold -2.30 ps, as in sign-off), not the models. The final revision's route was
-still running when this record was written.
+The eco stage with these fixes, and its sign-off. The final revision's
+eco stage and sign-off. Of the base hand-off views built from this layout
+(``make handoff HANDOFF_CORES=1``, 9 min 52 s), only the timing sessions'
+own worst slacks were read (SS setup +13.01 ps, FF hold -2.30 ps, as in
+sign-off), not the models.

@@ -87,8 +87,10 @@ Open, with figures from run 13 (runs/13-eco-signoff.rst):
   without an access point (DRT-1231), as in runs 11 and 12, and the second
   attempt ended clean in 23 min, peaking at 27.4 GB. The eco stage took
   88 min (run 13).
-- The final revision's routing, eco stage, sign-off and views (run 08 ends
-  at global route), and release 1.0.
+- The final revision's eco stage, sign-off and views, and release 1.0.
+  Its detailed route ended with no violation in 8 iterations, 3 h 51 min
+  in the router on 14 threads, peaking at 28.3 GB (run 13f, in
+  runs/13-eco-signoff.rst).
 - CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 1,904 s at the
   last landing, against an aim of 20 minutes; the flow lane (synthesis to
   global placement) takes most of it.

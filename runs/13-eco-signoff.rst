@@ -262,7 +262,9 @@ stage took 4 h 6 min. Beside the base sign-off the machine held up to
 39.5 GB in OpenROAD and Yosys processes and put 5 GB into the swap file
 (samples every 30 s), so this route's time is not one of a route alone.
 The finish stage of the final revision followed it (``make
-final-finish``).
+final-finish``, 15 min 8 s) and wrote its GDS; the flow's own final report
+gives a worst setup slack of +10.95 ps and TNS 0. That layout has no
+sign-off yet.
 
 Not run
 -------

@@ -89,8 +89,9 @@ Open, with figures from run 13 (runs/13-eco-signoff.rst):
   88 min (run 13).
 - The final revision's eco stage, sign-off and views, and release 1.0.
   Its detailed route ended with no violation in 8 iterations, 3 h 51 min
-  in the router on 14 threads, peaking at 28.3 GB (run 13f, in
-  runs/13-eco-signoff.rst).
+  in the router on 14 threads, peaking at 28.3 GB, and its finish stage
+  wrote the GDS, with worst setup +10.95 ps in the flow's own report
+  (run 13f, in runs/13-eco-signoff.rst).
 - CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 1,904 s at the
   last landing, against an aim of 20 minutes; the flow lane (synthesis to
   global placement) takes most of it.

@@ -5,6 +5,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
+
+# every net starts on the placement estimate and the extracted parasitics
+# then replace it, so that a net which the repair changes is estimated
+# again from placement. with the extracted parasitics alone, a changed net
+# had none, and the repair timed a hold buffer on the advance net at 136 ps
+# that routed at 233 ps, leaving setup at -156 ps (run 14).
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
 set block [ord::get_db_block]
@@ -108,6 +115,7 @@ foreach net_name [lsort -unique $slow_nets] {
 # not touch (run 13), so hold is repaired to a margin of 10 ps here
 set ::env(HOLD_SLACK_MARGIN) 10
 repair_timing_helper
+eco_report "repaired"
 foreach object $port_objects { $object setDoNotTouch 0 }
 
 # only new and resized cells are legalized, so that routed neighbours stay

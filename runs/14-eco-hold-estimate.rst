@@ -1,0 +1,154 @@
+Run 14, base eco stage with the slew split and a 10 ps hold margin
+================================================================
+
+``make eco`` for the base revision at commit ``039af37`` (eco script of
+``fb4f5a9``), from the build folder of runs 11 to 13, alone on 14 threads.
+Synthesis to finish kept run 11's results by digest. Then ``make
+signoff-run SIGNOFF_JOBS=8`` on the eco layout, beside the final
+revision's eco stage.
+
+.. image:: 14-eco-signoff.png
+
+The picture is the eco variant's final layout (``flow/layout_shapes.tcl``
+and ``flow/layout_image.py`` on ``eco/6_final.odb``), cells coloured by
+unit.
+
+Eco stage
+---------
+
+The three changes of ``fb4f5a9`` ran for the first time. The session read
+the constraints after the extracted parasitics and chose
+``u_gf_h/u_box_output/product_1[2][8]`` as the reference register. The
+repair began at -11.22 ps hold and +14.95 ps setup on its own timing, put
+4 buffers on 3 nets over the slew limit, split ``net10318`` (37 of 73
+loads behind ``eco_split_0``) and repaired hold to a margin of 10 ps:
+
+::
+
+   [INFO RSZ-0046] Found 1072 endpoints with hold violations.
+       final |       0 |      21 |            0 |    +0.3% |   2.243 |   0.000 | u_input/parse_state[0]$_SDFFE_PP0P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco: 2085 nets to route again
+
+The last line of the repair's table counts its last pass only. The eco
+netlist has 1,055 cells more than the finish stage's: 1,050 hold buffers
+(1,050 more ``HB4xp67`` cells), 4 slew buffers and the split buffer. The
+route stopped on DRT-1231 at the same pin as in runs 11 to 13
+(``u_chroma/u_gf_r/scaled_product[14]/SE``), and the second attempt, with
+88 nets stripped, ended clean:
+
+.. list-table:: Eco route, attempt 2
+   :header-rows: 1
+
+   * - iteration
+     - 1
+     - 2
+     - 3
+     - 4
+   * - violations
+     - 1,179
+     - 25
+     - 12
+     - 0
+
+The router took 21 min 26 s and peaked at 27.5 GB in its own figure, with
+no swap. The stage took 85 min 13 s.
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF FAIL bergelmir_dms (not signed off): 25 passed; failed: rtl, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   fail setup/func/SS: -0.15615 ns (at least 0), u_flow/g_advance[7].advance_copy$_DFF_P_/QN to u_chroma/u_gf_r/_16905__clone_9/ENA; 172 of 42406 endpoints miss, by 9.754 ns in all
+   fail pending/hold/*: nothing fails under the pending row bergelmir_dms:slack:hold/*: remove the row
+   fail pending/slew/*: nothing fails under the pending row bergelmir_dms:electrical:slew/*: remove the row
+
+Hold and slew are met at every corner in both modes, so both pending rows
+have nothing under them. Setup at SS broke on 172 endpoints.
+
+.. list-table:: Sign-off, runs 13 and 14
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 14
+   * - setup, func at SS, TT, FF
+     - +13.0, +170.2, +238.8 ps
+     - -156.1 (172 endpoints), +81.4, +217.7 ps
+   * - setup, shift at SS
+     - +7.48 ns
+     - +7.45 ns
+   * - hold at SS, TT, FF (both modes)
+     - +6.8, +4.7, -2.3 ps (2 endpoints)
+     - +11.7, +9.8, +0.7 ps
+   * - port-register skew
+     - 34.3 ps at SS, 0 of 310 over
+     - 34.3 ps at SS, 0 of 310 over
+   * - clock-pin slew at TT
+     - 46.4 ps
+     - 46.4 ps
+   * - max slew, pins over at SS, TT, FF
+     - 0, 0, 6 (324.3 ps)
+     - 0, 0, 0 (worst 306.3 ps at SS)
+   * - max capacitance, pins over
+     - 0 (19.3 of 23.0 fF)
+     - 0 (19.3 of 23.0 fF)
+   * - DRC, LVS
+     - 0 violations, 7 of 7
+     - 0 violations, 7 of 7
+   * - IR drop, VDD and VSS (estimate)
+     - 0.96%, 0.90%
+     - 0.96% (6.73 mV), 0.90% (6.30 mV)
+   * - power at TT (estimate)
+     - 196.8 mW
+     - 196.9 mW
+   * - placed cells, utilization as placed
+     - 152,093, 56.7%
+     - 152,975, 56.8%
+
+The rtl class also failed on its random runs (437 differences, first
+``m_axis_tdata[31]`` in cycle 0 and ``u_chroma.u_gf_b.products_high[17]``
+in cycle 3). A comparison of the eco netlist with the finish stage's,
+with every buffer and inverter traced to its driver, found no change but
+the swapped scan inputs of chain 0, which run 13 had too, and run 13's
+rtl class passed. The cause is not found yet. A run of the rtl class
+alone on the finish stage's layout was started to tell the two apart.
+
+Cause
+-----
+
+The worst path runs from the advance copy of ``u_flow`` through a new hold
+buffer, ``u_chroma/hold17427`` (``HB4xp67``), on the advance net of
+``u_chroma``:
+
+::
+
+   repaired database with the parasitics that the repair read
+    33.94  626.35 v u_flow/_330_/Y (INVx4_ASAP7_75t_SL)
+   136.00  762.36 v u_chroma/hold17427/Y (HB4xp67_ASAP7_75t_R)
+
+   routed (flow report of the eco variant)
+    27.92  614.05 v u_flow/_330_/Y (INVx4_ASAP7_75t_SL)
+   233.53  886.63 v u_chroma/hold17427/Y (HB4xp67_ASAP7_75t_R)
+  -156.15   slack (VIOLATED)
+
+The eco session read the extracted parasitics with no estimate behind
+them. A net that the repair changes loses its extracted parasitics, and
+with no estimate the timer takes it as a wire load of zero
+(EST-0027), so every hold buffer and the net that feeds it were timed
+without wire. The repair then took 233 ps of delay for 136 ps.
+
+A probe on run 14's inputs (finish layout, sign-off's parasitics) read
+the placement estimate first and the extracted parasitics over it. The
+worst slacks were those of the parasitics alone (+14.95 ps setup,
+-11.22 ps hold), and the same hold buffer, inserted by hand on that load,
+read 220 ps and -88 ps setup, since the changed nets were now estimated
+from placement.
+
+Fix
+---
+
+``flow/eco.tcl`` estimates every net from placement before it reads the
+parasitics (``8391fbc``), and reports the repair's result. Run 15 is the
+eco stage with that change.

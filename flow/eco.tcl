@@ -5,12 +5,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
+remove_fillers
+global_route -start_incremental
 
 # every net starts on the placement estimate and the extracted parasitics
 # then replace it, so that a net which the repair changes is estimated
 # again from placement. with the extracted parasitics alone, a changed net
 # had none, and the repair timed a hold buffer on the advance net at 136 ps
-# that routed at 233 ps, leaving setup at -156 ps (run 14).
+# that routed at 233 ps, leaving setup at -156 ps (run 14). the estimate
+# must follow the start of the incremental route, or repair_design stops
+# on EST-0104 (run 15).
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
@@ -53,8 +57,6 @@ foreach bterm [$block getBTerms] {
 }
 foreach object $port_objects { $object setDoNotTouch 1 }
 
-remove_fillers
-global_route -start_incremental
 repair_design_helper
 
 # repair_design buffers a net by its own estimate of the wire, which left

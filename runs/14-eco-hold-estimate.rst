@@ -112,8 +112,8 @@ The rtl class also failed on its random runs (437 differences, first
 in cycle 3). A comparison of the eco netlist with the finish stage's,
 with every buffer and inverter traced to its driver, found no change but
 the swapped scan inputs of chain 0, which run 13 had too, and run 13's
-rtl class passed. The cause is not found yet. A run of the rtl class
-alone on the finish stage's layout was started to tell the two apart.
+rtl class passed. The class alone on the finish stage's layout passed
+(7 of 7, 752 s), and so did the class alone on this layout (see below).
 
 Cause
 -----
@@ -150,5 +150,21 @@ Fix
 ---
 
 ``flow/eco.tcl`` estimates every net from placement before it reads the
-parasitics (``8391fbc``), and reports the repair's result. Run 15 is the
-eco stage with that change.
+parasitics (``8391fbc``), and reports the repair's result. Run 15, the
+eco stage with that change, stopped in ``repair_design``:
+
+::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+A probe with the incremental global route started before the estimate
+ran ``repair_design`` (4 buffers on 3 nets, as here), the hold repair and
+``global_route -end_incremental`` without an error, and ``flow/eco.tcl``
+now starts the incremental route first (``d80e4a5``). Run 16 is the eco
+stage with both changes.
+
+The rtl class was then run alone on run 14's eco layout (``signoff run
+--only rtl``, 2 jobs): it passed, 7 of 7 items in 829 s, with 392
+undecided registers resting on the random runs (381 in the full run). The
+same layout thus passed the class alone and failed it inside the full
+run.

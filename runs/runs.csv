@@ -18,3 +18,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 13,a1cb9c9,eco GDS and sign-off,13.0,0,-2.3,0,0,152093,295.542x211.140,56.66,base eco stage with its route in new sessions: attempt 1 stopped on DRT-1231 and attempt 2 ended with 0 violations (23 min; peak 27.4 GB); stage 88 min; sign-off 26 classes pass; open hold at FF (2 endpoints) and slew at FF (6 pins of one net); port skew met
 13f,a1cb9c9,GDS (finish),10.95,0,,0,0,158569,295.542x211.140,,final revision routed on 14 threads beside the base eco report and sign-off: 0 violations in 8 iterations; router 3 h 51 min; peak 28.3 GB; 5 GB of swap in use while the base sign-off ran beside it
 14,039af37,eco GDS and sign-off,-156.1,-9754,0.7,0,0,152975,295.542x211.140,56.81,base eco stage with the slew split and a 10 ps hold margin: hold and slew met at every corner; 1050 hold buffers timed without wire on changed nets broke setup at SS (172 endpoints); rtl random runs failed (cause open); route attempt 2 clean (21 min; peak 27.5 GB)
+15,8391fbc,eco repair (stopped),,,,,,,,,eco stage with the placement estimate read before the extracted parasitics: repair_design stopped on EST-0104 (inconsistent parasitics state) 17 min in; nothing written

@@ -55,7 +55,19 @@ foreach bterm [$block getBTerms] {
     lappend port_objects $net
     foreach iterm [$net getITerms] { lappend port_objects [$iterm getInst] }
 }
-foreach object $port_objects { $object setDoNotTouch 1 }
+
+# a scan input buffer whose chain end was swapped drives a net that waits
+# for a new estimate, and the repair stops on EST-0104 if that driver is
+# held (run 16), so such buffers stay free
+set swap_drivers {}
+foreach net $::scan_end_nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { lappend swap_drivers [$driver getInst] }
+}
+foreach object $port_objects {
+    if {$object in $swap_drivers} continue
+    $object setDoNotTouch 1
+}
 
 repair_design_helper
 

@@ -37,8 +37,6 @@ proc eco_report {stage} {
 }
 eco_report "routed"
 
-source flow/scan_ends.tcl
-
 # cells as routed
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -56,18 +54,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] { lappend port_objects [$iterm getInst] }
 }
 
-# a scan input buffer whose chain end was swapped drives a net that waits
-# for a new estimate, and the repair stops on EST-0104 if that driver is
-# held (run 16), so such buffers stay free
-set swap_drivers {}
-foreach net $::scan_end_nets {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} { lappend swap_drivers [$driver getInst] }
-}
-foreach object $port_objects {
-    if {$object in $swap_drivers} continue
-    $object setDoNotTouch 1
-}
+foreach object $port_objects { $object setDoNotTouch 1 }
 
 repair_design_helper
 
@@ -124,6 +111,11 @@ foreach net_name [lsort -unique $slow_nets] {
     utl::report "eco: $net_name split, [llength $far_pins] of [llength $loads] loads behind eco_split_$split ($master)"
     incr split
 }
+
+# the scan chain ends are swapped only after the first repair. edits made
+# by odb between the placement estimate and the first repair stop it on
+# EST-0104 (runs 16 and 17, and probes with each step alone).
+source flow/scan_ends.tcl
 
 # the route moved hold slack by up to 8.5 ps on paths that the repair did
 # not touch (run 13), so hold is repaired to a margin of 10 ps here

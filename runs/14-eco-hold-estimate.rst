@@ -168,3 +168,73 @@ The rtl class was then run alone on run 14's eco layout (``signoff run
 undecided registers resting on the random runs (381 in the full run). The
 same layout thus passed the class alone and failed it inside the full
 run.
+
+Run 16, the eco stage with the incremental route started first
+(``d80e4a5``), stopped on EST-0104 at the same point, after the scan-end
+swap. Probes on the finish layout then ran the session's steps in
+several orders. ``repair_design`` ran after the estimate and parasitics
+followed by the port ``dont_touch`` alone, and after a scan-end swap that
+came after a first ``repair_design``. It stopped whenever the swap came
+between the estimate and the first repair, with or without
+``dont_touch``, and a ``repair_timing -setup`` with nothing to repair did
+not count as a first repair. Run 17 (``0b12fe4``) left the scan input
+buffers of swapped chain ends free of ``dont_touch`` and stopped the
+same way in a scratch run of the repair step, so that change was taken
+out again. Neither run wrote a database. ``flow/eco.tcl`` now swaps the
+chain ends after ``repair_design`` and the slew split, before the hold
+repair.
+
+Final revision, run 14f
+-----------------------
+
+``make final-eco`` at commit ``039af37`` ran beside the base eco stage and
+sign-off, from run 13f's finish stage, with the eco script of run 14 (the
+extracted parasitics alone). The repair began at +10.95 ps setup and
+-7.19 ps hold, found 1,154 endpoints under the 10 ps margin and added
+1,122 hold buffers; no net was over the slew limit. The route stopped on
+DRT-1231 (``u_gf_v/box_b[79]/SE``), and the second attempt, with 99 nets
+stripped, ended clean after five iterations (1,220, 44, 32, 1, 0) in
+27 min 9 s, peaking at 28.0 GB. The stage took 117 min. Then ``make
+final-signoff-run SIGNOFF_JOBS=8`` (53 min):
+
+::
+
+   SIGNOFF FAIL bergelmir_dms_final (not signed off): 28 passed; failed: slack, record; not applicable: antenna, rebuilt, levels, faults
+   fail setup/func/SS: -0.003236 ns (at least 0), s_axis_tdata[14] to u_input/parse_state[0]$_SDFFE_PP0P_/D; 1 of 44624 endpoints miss, by 0.003236 ns in all
+   fail hold/func/FF: -0.016128 ns (at least 0), u_gf_v/g_product[0].input_5[8]$_DFFE_PP_/QN to u_gf_v/u_mem_0/captured[52]$_DFF_P_/SI; 1 of 44622 endpoints miss, by 0.01613 ns in all
+   error run: runs/signoff.csv has no row for bergelmir_dms_final: run once with --record, and commit it
+
+.. list-table:: Final revision, sign-off of run 14f
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - setup, func at SS, TT, FF
+     - -3.2 ps (1 endpoint), +161.1, +231.3 ps
+   * - setup, shift at SS, TT, FF
+     - +7.47, +7.63, +7.70 ns
+   * - hold at SS, TT, FF (both modes)
+     - +12.1, +10.7, -16.1 ps (1 endpoint)
+   * - port-register skew
+     - 0 of 335 over, worst 34.7 ps at FF
+   * - clock-pin slew at TT
+     - 40.4 ps
+   * - max slew, max capacitance
+     - 0 pins over at every corner (worst 311.1 ps, 14.4 fF)
+   * - frozen ports, pins, pin order, outline, layers V7 to M9
+     - 0 changes against the base eco layout
+   * - DRC, LVS
+     - 0 violations, 7 of 7
+   * - IR drop, VDD and VSS (estimate)
+     - 0.80% (5.58 mV), 0.76% (5.33 mV)
+   * - power at TT (estimate)
+     - 197.5 mW, 63.3 mW in the macros
+   * - placed cells, utilization as sign-off counts it
+     - 159,691, 58.5%
+
+The hold miss is the scan input of the chain end that the eco session
+swapped. Its net is new after the swap and had no parasitics in the
+repair, which timed it at -12.7 ps and could not mend it (RSZ-0064). The
+setup miss is an input path that hold buffers on the input ports
+lengthened. Both are the failure of run 14's base stage in a milder
+form, and the same fix applies once the eco session runs.

@@ -19,3 +19,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 13f,a1cb9c9,GDS (finish),10.95,0,,0,0,158569,295.542x211.140,,final revision routed on 14 threads beside the base eco report and sign-off: 0 violations in 8 iterations; router 3 h 51 min; peak 28.3 GB; 5 GB of swap in use while the base sign-off ran beside it
 14,039af37,eco GDS and sign-off,-156.1,-9754,0.7,0,0,152975,295.542x211.140,56.81,base eco stage with the slew split and a 10 ps hold margin: hold and slew met at every corner; 1050 hold buffers timed without wire on changed nets broke setup at SS (172 endpoints); rtl random runs failed (cause open); route attempt 2 clean (21 min; peak 27.5 GB)
 15,8391fbc,eco repair (stopped),,,,,,,,,eco stage with the placement estimate read before the extracted parasitics: repair_design stopped on EST-0104 (inconsistent parasitics state) 17 min in; nothing written
+16,d80e4a5,eco repair (stopped),,,,,,,,,incremental global route started before the estimate: repair_design stopped on EST-0104 after the scan-end swap; nothing written
+17,0b12fe4,eco repair (stopped),,,,,,,,,scan input buffers of swapped chain ends left free of dont_touch: the scratch run of the repair step stopped on EST-0104 again; stage stopped by hand; nothing written
+14f,039af37,eco GDS and sign-off,-3.2,-3.2,-16.1,0,0,159691,295.542x211.140,58.48,final revision eco stage with the extracted parasitics alone: 1122 hold buffers; route attempt 2 clean (27 min; peak 28.0 GB); sign-off 28 classes pass; open setup at SS (1 input path) and hold at FF (1 swapped scan input); frozen 0 changes

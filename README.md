@@ -11,49 +11,56 @@ residual gradient. The final revision blends the two estimates by a
 gradient weight; its RTL is the base RTL with eco/final.patch applied, and
 it is built in the base revision's floorplan.
 
-![base revision, run 13, eco layout, cells by unit](runs/13-eco-signoff.png)
+![base revision, run 14, eco layout, cells by unit](runs/14-eco-signoff.png)
 
 The design is **not signed off**. The RTL of the base revision is frozen at
 commit `8db32d9`, and the die is fixed at 299.862 x 215.460 um
-(64,608 um2). The last sign-off is of run 13's base layout after its eco
-stage (`signoff run` on the eco variant; synthesis to global route with
-the flow at commit `c7811f3`, routing from commit `50389b7`, eco stage at
-commit `a1cb9c9`): 26 classes pass, and two misses remain open, both at
-the FF corner. Hold misses by 2.3 ps on 2 of 42,404 endpoints, and 6 pins
-of one scan-enable net are up to 4.3 ps over the slew limit. Both stand
-in signoff/pending with their figures. The eco stage has changes for both
-(runs/13-eco-signoff.rst) that have not run through the stage yet.
+(64,608 um2). The last sign-off of each revision is of its layout after
+the eco stage of commit `039af37` (runs/14-eco-hold-estimate.rst), with
+synthesis to global route from the flow at commit `c7811f3` and routing
+from commit `50389b7` (base) and `a1cb9c9` (final). The final revision
+passes 28 classes and misses setup by 3.2 ps on one input path and hold by
+16.1 ps on one scan input. The base revision meets hold and slew at every
+corner, but the eco stage's hold buffers broke setup at SS by 156.1 ps.
+All misses stand in signoff/pending with their figures. The eco stage has
+since been changed so that the repair times new nets with wire
+(commits `8391fbc` to `b65d804`); it has not run through routing and
+sign-off yet.
 
 ## Targets and results
 
-Figures come from run 13's sign-off of the eco layout
-(runs/13-eco-signoff.rst) unless the last column names another run; run 07
-is runs/07-closure-pass.rst (flow at `c931143`) and run 11 is
-runs/11-base-route.rst. All have the RTL at `8db32d9`.
+Figures come from the sign-off of each revision's eco layout, run 14 for
+the base and run 14f for the final revision (runs/14-eco-hold-estimate.rst),
+unless the row names another run. Run 07 is runs/07-closure-pass.rst,
+run 11 runs/11-base-route.rst and run 13 runs/13-eco-signoff.rst.
 runs/signoff.csv still holds run 06's recorded figures.
 
-| target | specification | measured | run |
+| target | specification | base revision | final revision |
 |---|---|---|---|
-| throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles | testbench `workload`, run 13 sign-off |
-| frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | testbench `workload`, run 13 sign-off |
-| setup, SS 0.63 V 100 C with OCV | 889 ps | +13.0 ps in func at SS, +170.2 ps at TT, +238.8 ps at FF, +7.48 ns in shift | runs/13 |
-| hold, SS and FF | met | +6.8 ps at SS, +4.7 ps at TT, **-2.3 ps at FF (2 endpoints)**, both modes | runs/13 |
-| port-register skew | within 44.45 ps of the mean | 0 of 310 over, worst 34.3 ps at SS | runs/13 |
-| clock-pin slew | 60 ps at TT | worst 46.4 ps (sign-off) | runs/13 |
-| max slew | Liberty's 320 ps | 0 pins over at SS and TT, **6 at FF (324.3 ps, one scan-enable net)** | runs/13 |
-| max capacitance | Liberty's limit | 0 pins over (worst 19.3 of 23.0 fF at FF) | runs/13 |
-| cells | about 46,000 placed | 152,093 as placed after the eco stage, macros included, fill and taps not (size corrected in the specification) | runs/13 |
-| outline | 1.4:1 at 51% utilization | core 295.542 x 211.140 um, 1.3997:1, 51.32% of the synthesized netlist, 56.7% as placed | runs/13, `make check-final` |
-| global route | no overflow | 0 overflow, 14.86% of tracks | runs/07 |
-| detailed route | no violation | 0 violations in 8 iterations; 3 h 35 min on 14 threads, peak 30.3 GB, no swap (run 11); eco route 0 violations, 23 min, peak 27.4 GB (run 13) | runs/11, runs/13 |
-| SLVT share | at most 32% of cells | 21.4% | runs/13, `make check-final` |
-| IR drop | within 3% per rail | 0.96% VDD (6.73 mV), 0.90% VSS (6.29 mV), static, at the workload's power (sign-off); an estimate, since the macros draw their Liberty power (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from typical-only views | runs/13 |
-| power | | 196.8 mW on the workload (sign-off, TT), 63.3 mW of it in the macros | runs/13 |
-| DRC and LVS | clean | 0 violations and LVS 7 of 7 (sign-off); the DRC deck ran on 132 of 660 windows, and the SRAMs are black boxes | runs/13 |
-| signal layers | M1 to M7 | M2 to M7 | runs/13, `make check-final` |
-| scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes | runs/13 |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | runs/13 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | runs/13 sign-off |
+| throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles (testbench `workload`) | the same |
+| frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | the same |
+| setup, SS 0.63 V 100 C with OCV | 889 ps | **-156.1 ps at SS (172 endpoints)**, +81.4 ps at TT, +217.7 ps at FF, +7.45 ns in shift; run 13 had +13.0 ps at SS | **-3.2 ps at SS (1 endpoint)**, +161.1 ps at TT, +231.3 ps at FF, +7.47 ns in shift |
+| hold, SS and FF | met | +11.7 ps at SS, +9.8 ps at TT, +0.7 ps at FF, both modes | +12.1 ps at SS, +10.7 ps at TT, **-16.1 ps at FF (1 endpoint)** |
+| port-register skew | within 44.45 ps of the mean | 0 of 310 over, worst 34.3 ps at SS | 0 of 335 over, worst 34.7 ps at FF |
+| clock-pin slew | 60 ps at TT | worst 46.4 ps | worst 40.4 ps |
+| max slew | Liberty's 320 ps | 0 pins over (worst 306.3 ps at SS) | 0 pins over (worst 311.1 ps at FF) |
+| max capacitance | Liberty's limit | 0 pins over (worst 19.3 of 23.0 fF) | 0 pins over (worst 14.4 of 23.0 fF) |
+| cells | about 46,000 and 50,000 placed | 152,975 as placed, macros included, fill and taps not (size corrected in the specification) | 159,691 |
+| outline | 1.4:1 at 51% utilization, frozen for the final revision | core 295.542 x 211.140 um, 1.3997:1, 51.32% of the synthesized netlist (run 13, `make check-final`), 56.8% as placed | the same outline, ports, pins and top grid layers (frozen: 0 changes), 58.5% as placed |
+| global route | no overflow | 0 overflow, 14.86% of tracks (run 07) | 0 overflow, 15.53% (run 09) |
+| detailed route | no violation | 0 violations; 3 h 35 min on 14 threads, peak 30.3 GB (run 11); eco route 21 min, peak 27.5 GB | 0 violations; 3 h 51 min, peak 28.3 GB (run 13f); eco route 27 min, peak 28.0 GB |
+| SLVT share | at most 32% of cells | 21.4% (run 13, `make check-final`) | not measured on this layout |
+| IR drop | within 3% per rail | 0.96% VDD (6.73 mV), 0.90% VSS (6.30 mV), static | 0.80% VDD (5.58 mV), 0.76% VSS (5.33 mV) |
+| power | | 196.9 mW on the workload at TT, 63.3 mW of it in the macros | 197.5 mW, 63.3 mW in the macros |
+| DRC and LVS | clean | 0 violations, LVS 7 of 7; the deck ran on 132 of 660 windows, and the SRAMs are black boxes | 0 violations, LVS 7 of 7 |
+| signal layers | M1 to M7 | M2 to M7 (run 13, `make check-final`) | M2 to M7 (frozen layers V7 to M9: 0 changes) |
+| scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes (run 13) | not simulated on this layout |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | passes |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | passes |
+
+IR drop and power are estimates, since the macros draw their Liberty power
+(about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from
+typical-only views.
 
 ## What is closed and what is open
 
@@ -70,29 +77,35 @@ scan, tie and utilization targets, the four-state reset run, the scan shift
 through every chain, the layout comparison) pass, and each fails on a
 broken input.
 
-Open, with figures from run 13 (runs/13-eco-signoff.rst):
+Open, with figures from runs 14 and 14f (runs/14-eco-hold-estimate.rst):
 
-- Sign-off of the base revision. After the eco stage, hold misses by
-  2.3 ps at FF on two endpoints: one path that had +6.2 ps before the eco
-  route, above the repair's 5 ps margin, and one input path that the eco
-  session timed from another reference register than sign-off does. Six
-  pins of one scan-enable net in `u_gf_h` are 324.3 ps at FF against
-  320 ps, a net that `repair_design` takes as within the limit on its own
-  wire estimate. The eco stage now reads the constraints after the
-  extracted parasitics, splits the loads of every net still over the slew
-  limit, and repairs hold to 10 ps; a trial of the repair step alone ended
-  at +2.24 ps on its own estimate with 2,085 nets to route. That stage has
-  not been run through routing and sign-off yet.
-- The eco route works in new sessions: the first attempt stopped on a pin
-  without an access point (DRT-1231), as in runs 11 and 12, and the second
-  attempt ended clean in 23 min, peaking at 27.4 GB. The eco stage took
-  88 min (run 13).
-- The final revision's eco stage, sign-off and views, and release 1.0.
-  Its detailed route ended with no violation in 8 iterations, 3 h 51 min
-  in the router on 14 threads, peaking at 28.3 GB, and its finish stage
-  wrote the GDS, with worst setup +10.95 ps in the flow's own report
-  (run 13f, in runs/13-eco-signoff.rst).
-- CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 1,904 s at the
+- Sign-off of the base revision. Run 14's eco stage met hold (+0.7 ps at
+  FF) and slew (the one net over the limit in run 13 was split), but its
+  1,050 hold buffers were timed without wire on the nets that the repair
+  changed, and setup at SS fell to -156.1 ps on 172 endpoints. The eco
+  session now reads the placement estimate under the extracted
+  parasitics, so that a changed net is estimated again, starts the
+  incremental global route before the estimate, and swaps the scan chain
+  ends after the first repair, since odb edits ahead of it stop the repair
+  on EST-0104 (runs 15 to 17 stopped there). The stage with these changes
+  has not run through routing and sign-off yet.
+- Sign-off of the final revision (run 14f, the same eco script as run 14):
+  setup misses by 3.2 ps at SS on one input path lengthened by hold
+  buffers, and hold by 16.1 ps at FF on the scan input of the chain end
+  that the eco session swapped. Every other class passes, the frozen
+  ports, pins, outline and top layers among them.
+- The rtl class of the base revision failed on its random runs inside
+  run 14's full sign-off and passed when run alone on the same layout.
+  It stands in signoff/pending as a fault of the command, with the class
+  run alone as the stand-in.
+- The final revision's own checks, layout comparison on the new layouts,
+  hand-off views of both revisions from signed-off layouts, and release
+  1.0.
+- Detailed routing of one revision takes about 4 h on 14 threads, and the
+  eco stage 85 to 117 min, of which the eco route is 21 to 27 min and the
+  first attempt of it stops on a pin without an access point (DRT-1231)
+  in every run so far.
+- CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 1,548 s at the
   last landing, against an aim of 20 minutes; the flow lane (synthesis to
   global placement) takes most of it.
 - No `make signoff` has run to its end since run 06. The release run

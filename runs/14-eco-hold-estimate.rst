@@ -238,3 +238,33 @@ repair, which timed it at -12.7 ps and could not mend it (RSZ-0064). The
 setup miss is an input path that hold buffers on the input ports
 lengthened. Both are the failure of run 14's base stage in a milder
 form, and the same fix applies once the eco session runs.
+
+Own checks and comparison on run 14f's layout
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``scripts/scan_shift/run.sh`` on the eco netlist)
+     - SCAN SHIFT PASS, 16 chains of 1,328 flops, 2,720 cycles,
+       0 mismatches
+   * - four-state reset run (``make final-reset-xcheck``)
+     - passes, 2,268 cycles, 0 errors
+   * - floorplan targets on the final layout (``flow/check_floorplan.tcl``)
+     - 10 of 10 pass: 52.62% of the core with the synthesized netlist,
+       taps and macros (58.48% as placed), 21.5% SLVT of 159,691 cells,
+       21,248 scan flops in 16 chains, 501 tie cells with one load each
+   * - clock report (``make final-clock-report``)
+     - 335 port registers, 0 beyond 44.45 ps of the mean at slow
+       (454.8 to 505.5 ps), typical (339.8 to 392.2 ps) and fast
+       (276.2 to 330.4 ps), the same in shift mode
+   * - layout comparison (``make compare-layouts``, base layout of run 14)
+     - outline, 112 ports with 165 shapes and 20 macros match;
+       the report is ``runs/14-layouts.rpt``
+
+The comparison's output is committed as ``runs/14-layouts.rpt``, written
+by ``scripts/compare_layouts/compare.tcl``. The floorplan check ran on the
+eco layout directly, since ``make final-check-final`` would first run the
+final revision's eco stage again.

@@ -46,14 +46,15 @@ runs/signoff.csv still holds run 06's recorded figures.
 | max slew | Liberty's 320 ps | 0 pins over (worst 306.3 ps at SS) | 0 pins over (worst 311.1 ps at FF) |
 | max capacitance | Liberty's limit | 0 pins over (worst 19.3 of 23.0 fF) | 0 pins over (worst 14.4 of 23.0 fF) |
 | cells | about 46,000 and 50,000 placed | 152,975 as placed, macros included, fill and taps not (size corrected in the specification) | 159,691 |
-| outline | 1.4:1 at 51% utilization, frozen for the final revision | core 295.542 x 211.140 um, 1.3997:1, 51.32% of the synthesized netlist (run 13, `make check-final`), 56.8% as placed | the same outline, ports, pins and top grid layers (frozen: 0 changes), 58.5% as placed |
+| outline | 1.4:1 at 51% utilization, frozen for the final revision | core 295.542 x 211.140 um, 1.3997:1, 51.32% of the synthesized netlist (run 13, `make check-final`), 56.8% as placed | the same outline, ports, pins and top grid layers (frozen: 0 changes), 52.62% of the synthesized netlist, 58.48% as placed (the floorplan check on run 14f's layout) |
 | global route | no overflow | 0 overflow, 14.86% of tracks (run 07) | 0 overflow, 15.53% (run 09) |
 | detailed route | no violation | 0 violations; 3 h 35 min on 14 threads, peak 30.3 GB (run 11); eco route 21 min, peak 27.5 GB | 0 violations; 3 h 51 min, peak 28.3 GB (run 13f); eco route 27 min, peak 28.0 GB |
-| SLVT share | at most 32% of cells | 21.4% (run 13, `make check-final`) | not measured on this layout |
+| SLVT share | at most 32% of cells | 21.4% (run 13, `make check-final`) | 21.5% of 159,691 cells (the floorplan check on run 14f's layout) |
 | IR drop | within 3% per rail | 0.96% VDD (6.73 mV), 0.90% VSS (6.30 mV), static | 0.80% VDD (5.58 mV), 0.76% VSS (5.33 mV) |
 | power | | 196.9 mW on the workload at TT, 63.3 mW of it in the macros | 197.5 mW, 63.3 mW in the macros |
 | DRC and LVS | clean | 0 violations, LVS 7 of 7; the deck ran on 132 of 660 windows, and the SRAMs are black boxes | 0 violations, LVS 7 of 7 |
-| signal layers | M1 to M7 | M2 to M7 (run 13, `make check-final`) | M2 to M7 (frozen layers V7 to M9: 0 changes) |
+| signal layers | M1 to M7 | M2 to M7 (run 13, `make check-final`) | M2 to M7 (the floorplan check on run 14f's layout) |
+| pins and macros of both revisions | identical | outline, 112 ports with 165 shapes and 20 macros match (`make compare-layouts` on the layouts of runs 14 and 14f, runs/14-layouts.rpt) | |
 | scan | 16 chains of equal length | 16 chains of 1,261 to 1,262 flops, shift simulation passes (run 13) | not simulated on this layout |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | passes |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | passes |

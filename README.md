@@ -99,9 +99,12 @@ Open, with figures from runs 14 and 14f (runs/14-eco-hold-estimate.rst):
   run 14's full sign-off and passed when run alone on the same layout.
   It stands in signoff/pending as a fault of the command, with the class
   run alone as the stand-in.
-- The final revision's own checks, layout comparison on the new layouts,
-  hand-off views of both revisions from signed-off layouts, and release
-  1.0.
+- Hand-off views of both revisions from signed-off layouts, and release
+  1.0. On run 14f's layout the final revision's own checks pass (scan
+  shift through 16 chains of 1,328, the reset run, the floorplan check
+  10 of 10, the clock report), and the layout comparison with run 14's
+  base layout finds outline, pins and macros identical
+  (runs/14-layouts.rpt).
 - Detailed routing of one revision takes about 4 h on 14 threads, and the
   eco stage 85 to 117 min, of which the eco route is 21 to 27 min and the
   first attempt of it stops on a pin without an access point (DRT-1231)

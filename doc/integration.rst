@@ -11,7 +11,8 @@ and power grid.
 
 The block is not signed off. Figures taken from a layout come from run 13,
 the base revision after its eco stage, whose sign-off leaves two misses at
-the FF corner, unless they name run 06 (Figures from runs 06 and 13).
+the FF corner, unless they name run 06 or run 14f, the final revision
+after its eco stage (Figures from runs 06, 13 and 14f).
 
 Revisions
 ---------
@@ -35,9 +36,9 @@ Revisions
 
 With the blend enable at 0 the final revision gives the base revision's
 output bit for bit and with the same timing (Bergelmir-DMS design
-specification, Final revision). The final revision has not been routed yet,
-so its views and the comparison of its pin and macro positions with the
-base revision's do not exist yet.
+specification, Final revision). The comparison of the two revisions'
+layouts (``make compare-layouts``, runs 14 and 14f) finds the outline, the
+112 ports with their 165 pin shapes, and the 20 macros identical.
 
 Hand-off views
 --------------
@@ -174,7 +175,8 @@ The sign-off of run 13 gives 196.8 mW at TT on the testbench workload, one
 pixel per cycle. That is 281 mA in each rail at 0.70 V for one engine, and
 562 mA for both. The figure is an estimate, since the macros draw their
 Liberty power from typical-only views (about 3.2 mW for each macro, above
-the specification's estimates of 2.5 mW and 1.5 mW).
+the specification's estimates of 2.5 mW and 1.5 mW). The final revision
+draws 197.5 mW in run 14f's sign-off, 282 mA in each rail.
 
 The specification allows a static drop of 3% per rail from the bumps to the
 cells. Because the drops of the chip grid and the block add, the block takes
@@ -196,9 +198,12 @@ other half.
    * - share of the block, M9 pins to the cells
      - 1.5% (10.5 mV)
      - 1.5% (10.5 mV)
-   * - block in run 13, fed at every M9 pin (estimate)
+   * - base block in run 13, fed at every M9 pin (estimate)
      - 0.96% (6.7 mV)
      - 0.90% (6.3 mV)
+   * - final block in run 14f, fed at every M9 pin (estimate)
+     - 0.80% (5.6 mV)
+     - 0.76% (5.3 mV)
 
 Clock
 -----
@@ -368,8 +373,8 @@ together (run 13, an estimate). The drop of each instance is held to the
 block's share alone, so the chip grid must meet its own share at the pins
 of both instances at once.
 
-Figures from runs 06 and 13
----------------------------
+Figures from runs 06, 13 and 14f
+--------------------------------
 
 Run 13 took the base revision through its eco stage, and its sign-off
 passes every class but two misses at the FF corner: hold by 2.3 ps on two
@@ -386,3 +391,11 @@ and the models' indifference to the derates were seen on models written
 from run 06's layout. The outline, the pins, the layers, the power grid,
 the port budgets, the uncertainty, the output ready latency, the reset
 rules and the scan ports are fixed for both revisions.
+
+Run 14f took the final revision through the same eco stage. Its sign-off
+passes every class but setup at SS by 3.2 ps on one input path and hold at
+FF by 16.1 ps on one scan input, both in the pending list. On its layout
+the clock report finds the 335 port registers between 454.8 and 505.5 ps
+at SS (mean 487.0 ps), 339.8 and 392.2 ps at TT (mean 371.4 ps), and
+276.2 and 330.4 ps at FF (mean 308.4 ps), and the 16 scan chains hold
+1,328 flops each. No views of the final revision have been built.

@@ -268,3 +268,31 @@ The comparison's output is committed as ``runs/14-layouts.rpt``, written
 by ``scripts/compare_layouts/compare.tcl``. The floorplan check ran on the
 eco layout directly, since ``make final-check-final`` would first run the
 final revision's eco stage again.
+
+Run 18, the eco stage of ``b65d804``
+------------------------------------
+
+``make eco`` for the base revision at commit ``28d98ab`` (eco script of
+``b65d804``) ran through for the first time since run 14, alone on 14
+threads, in 88 min 46 s. The repair began at +14.95 / -11.22 ps, put 4
+buffers on 3 nets, split ``net10318`` and ended at +0.91 ps setup and
+-11.49 ps hold on its own timing, the hold at the scan input of the
+swapped chain end. The route stopped on DRT-1231 at the same pin as
+before, and the second attempt ended clean after six iterations (1,064,
+28, 14, 1, 1, 0) in 20 min 59 s, peaking at 27.8 GB. The eco netlist has
+1,029 cells more than the finish stage's.
+
+The flow's own report of the eco variant gives:
+
+::
+
+   worst slack max -7.84     s_axis_tuser[1] to u_config/status_address[4]
+   tns max -36.15
+   -9.75   slack (VIOLATED)  u_gf_v/cross_low_6[50] to u_gf_v/u_mem_0/captured[52]/SI (hold)
+
+Setup moved from -156.15 ps (run 14, the same report) to -7.84 ps. The
+hold miss is the swapped chain end's scan input: the swap now comes after
+the first repair, and the repair still timed that net on the parasitics
+extracted before the swap (-87.3 ps at its start), so the estimate under
+it does not reach a net changed by odb. Sign-off of this layout has not
+run.

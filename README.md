@@ -88,8 +88,11 @@ Open, with figures from runs 14 and 14f (runs/14-eco-hold-estimate.rst):
   parasitics, so that a changed net is estimated again, starts the
   incremental global route before the estimate, and swaps the scan chain
   ends after the first repair, since odb edits ahead of it stop the repair
-  on EST-0104 (runs 15 to 17 stopped there). The stage with these changes
-  has not run through routing and sign-off yet.
+  on EST-0104 (runs 15 to 17 stopped there). With these changes, run 18
+  routed clean, and the flow's own report gives setup -7.84 ps on an
+  input path and hold -9.75 ps at the scan input of the swapped chain
+  end, whose net the repair still timed on the parasitics from before the
+  swap. Run 18 has no sign-off yet.
 - Sign-off of the final revision (run 14f, the same eco script as run 14):
   setup misses by 3.2 ps at SS on one input path lengthened by hold
   buffers, and hold by 16.1 ps at FF on the scan input of the chain end

@@ -117,9 +117,21 @@ foreach net_name [lsort -unique $slow_nets] {
 # EST-0104 (runs 16 and 17, and probes with each step alone).
 source flow/scan_ends.tcl
 
+# the extracted parasitics of a swapped net describe its wire before the
+# swap, without the scan input that it now drives, so those nets are
+# estimated from placement like the nets that the repair adds
+foreach net [lsort -unique $::scan_end_nets] {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
 # the route moved hold slack by up to 8.5 ps on paths that the repair did
-# not touch (run 13), so hold is repaired to a margin of 10 ps here
+# not touch (run 13), so hold is repaired to a margin of 10 ps here. setup
+# keeps a margin of 10 ps as well, since the repair's +0.9 ps on an input
+# path with hold buffers routed at -7.8 ps (run 18).
 set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper
 eco_report "repaired"
 foreach object $port_objects { $object setDoNotTouch 0 }

@@ -1,9 +1,16 @@
 # scan chain ends out of the port-register window
 # The first and last flop of a chain sit on port paths (scan_in to SI, QN to
 # scan_out), so their clock arrival counts in the port-register window. A
-# chain end more than 35 ps from the mean swaps places with the nearest of
-# the next 200 flops of its chain whose clock is inside. The order of a chain
-# is free, and its length and inversion count stay as they are.
+# chain end more than 35 ps from the mean swaps places with one of the next
+# 200 flops of its chain whose clock is inside, the one whose arrival is
+# nearest its own. The order of a chain is free, and its length and
+# inversion count stay as they are.
+#
+# The nearest flop along the chain was taken first. In run 18 that put
+# u_gf_v/cross_low_6[50] (253 ps at FF) in front of u_mem_0/captured[52]
+# (371 ps), and the hold repair left that link at -11.5 ps. With the nearest
+# arrival, the new links at both places need about as much hold delay as the
+# end's distance from the window.
 source flow/port_registers.tcl
 
 set block [ord::get_db_block]
@@ -122,17 +129,23 @@ while {[set input_buffer [$block findInst scan_in_${chain}_buffer]] ne "NULL"} {
 
     foreach end {first last} {
         if {$end eq "last"} { set flops [lreverse $flops] }
-        if {abs([flop_arrival [lindex $flops 0]] - $mean) > $window} {
-            for {set position 1} {$position <= 200} {incr position} {
-                if {abs([flop_arrival [lindex $flops $position]] - $mean) <= $window} {
-                    set inside [lindex $flops $position]
-                    set flops [lreplace $flops $position $position [lindex $flops 0]]
-                    set flops [lreplace $flops 0 0 $inside]
-                    incr swapped
-                    utl::report [format "scan: chain %d, %s end %s (%+.1f ps) swapped with %s, %d flops along" $chain $end \
-                        [[lindex $flops $position] getName] [expr {[flop_arrival [lindex $flops $position]] - $mean}] [$inside getName] $position]
-                    break
-                }
+        set end_arrival [flop_arrival [lindex $flops 0]]
+        if {abs($end_arrival - $mean) > $window} {
+            set best ""
+            for {set position 1} {$position <= 200 && $position < [llength $flops]} {incr position} {
+                set arrival [flop_arrival [lindex $flops $position]]
+                if {abs($arrival - $mean) > $window} continue
+                set distance [expr {abs($arrival - $end_arrival)}]
+                if {$best eq "" || $distance < [lindex $best 1]} { set best [list $position $distance $arrival] }
+            }
+            if {$best ne ""} {
+                lassign $best position distance arrival
+                set inside [lindex $flops $position]
+                set flops [lreplace $flops $position $position [lindex $flops 0]]
+                set flops [lreplace $flops 0 0 $inside]
+                incr swapped
+                utl::report [format "scan: chain %d, %s end %s (%+.1f ps) swapped with %s (%+.1f ps), %d flops along" $chain $end \
+                    [[lindex $flops $position] getName] [expr {$end_arrival - $mean}] [$inside getName] [expr {$arrival - $mean}] $position]
             }
         }
         if {$end eq "last"} { set flops [lreverse $flops] }

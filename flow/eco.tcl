@@ -133,6 +133,31 @@ foreach net [lsort -unique $::scan_end_nets] {
 set ::env(HOLD_SLACK_MARGIN) 10
 set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper
+
+# a scan input that the repair leaves in violation gets delay cells of its
+# own in front of the pin, enough for the margin, as the SRAM pins do at the
+# clock tree. the link that the chain-end swap makes joins flops about
+# 100 ps apart in clock arrival at FF, and the repair gave up on it at
+# -11.3 ps in the final revision (run 19f) and at -11.5 ps in the base
+# (run 18).
+set hold_cell HB4xp67_ASAP7_75t_R
+set hold_step_ps 30.0
+set dbu [$block getDbUnitsPerMicron]
+set scan_holds 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![string match */SI [get_full_name $pin]]} continue
+    set hold [get_property $pin slack_min]
+    set count [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold) / $hold_step_ps))}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name eco_hold_${scan_holds}_$index -net_name eco_hold_${scan_holds}_$index
+    }
+    utl::report [format "eco: %d delay cells in front of %s (hold %+.1f ps, now %+.1f ps)" \
+        $count [get_full_name $pin] $hold [get_property $pin slack_min]]
+    incr scan_holds
+}
 eco_report "repaired"
 foreach object $port_objects { $object setDoNotTouch 0 }
 

@@ -291,8 +291,8 @@ The flow's own report of the eco variant gives:
    -9.75   slack (VIOLATED)  u_gf_v/cross_low_6[50] to u_gf_v/u_mem_0/captured[52]/SI (hold)
 
 Setup moved from -156.15 ps (run 14, the same report) to -7.84 ps. The
-hold miss is the swapped chain end's scan input: the swap now comes after
-the first repair, and the repair still timed that net on the parasitics
-extracted before the swap (-87.3 ps at its start), so the estimate under
-it does not reach a net changed by odb. Sign-off of this layout has not
-run.
+hold miss is the swapped chain end's scan input (-87.3 ps at the start of
+the hold repair). That net was first taken to carry stale parasitics. A
+scratch run in run 19's record showed instead that the miss is the clock
+skew between the two flops that the swap joined, and run 19 follows that
+up. Sign-off of this layout is in run 19's record.

@@ -134,29 +134,42 @@ set ::env(HOLD_SLACK_MARGIN) 10
 set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper
 
-# a scan input that the repair leaves in violation gets delay cells of its
-# own in front of the pin, enough for the margin, as the SRAM pins do at the
-# clock tree. the link that the chain-end swap makes joins flops about
-# 100 ps apart in clock arrival at FF, and the repair gave up on it at
-# -11.3 ps in the final revision (run 19f) and at -11.5 ps in the base
-# (run 18).
+# an endpoint that the repair leaves short of half the margin gets delay
+# cells of its own in front of the pin, enough for the whole margin, where
+# setup can afford them, as the SRAM pins do at the clock tree. the repair
+# gave up at -11.3 ps on the link that the chain-end swap makes (run 19f)
+# and left u_chroma/u_gf_b/line_2_delay[21][5]/D, at -0.5 ps in sign-off
+# (run 19), both with several hundred ps of setup slack.
 set hold_cell HB4xp67_ASAP7_75t_R
 set hold_step_ps 30.0
+set hold_step_slow_ps 75.0
+set hold_margin_ps $::env(HOLD_SLACK_MARGIN)
 set dbu [$block getDbUnitsPerMicron]
-set scan_holds 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {![string match */SI [get_full_name $pin]]} continue
+
+# the paths are read before any other timing query, which frees them
+set short_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin_ps / 2}] -group_path_count 1000 -endpoint_path_count 1] {
+    lappend short_pins [get_property $path endpoint]
+}
+set chains 0
+foreach pin $short_pins {
+    set pin_name [get_full_name $pin]
+    if {[string first / $pin_name] < 0} continue
     set hold [get_property $pin slack_min]
-    set count [expr {int(ceil(($::env(HOLD_SLACK_MARGIN) - $hold) / $hold_step_ps))}]
+    set setup [get_property $pin slack_max]
+    set count [expr {int(ceil(($hold_margin_ps - $hold) / $hold_step_ps))}]
+    if {$setup - $count * $hold_step_slow_ps < 50.0} {
+        utl::report [format "eco: %s left at hold %+.1f ps, setup slack %.1f ps" $pin_name $hold $setup]
+        continue
+    }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-            -buffer_name eco_hold_${scan_holds}_$index -net_name eco_hold_${scan_holds}_$index
+            -buffer_name eco_hold_${chains}_$index -net_name eco_hold_${chains}_$index
     }
     utl::report [format "eco: %d delay cells in front of %s (hold %+.1f ps, now %+.1f ps)" \
-        $count [get_full_name $pin] $hold [get_property $pin slack_min]]
-    incr scan_holds
+        $count $pin_name $hold [get_property $pin slack_min]]
+    incr chains
 }
 eco_report "repaired"
 foreach object $port_objects { $object setDoNotTouch 0 }

@@ -45,7 +45,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-gp cts grt route finish eco early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
+.PHONY: synth floorplan place place-gp cts grt route finish eco-parasitics eco early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -71,10 +71,14 @@ cts: place
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-grt)
 
-route finish eco: private FLOW_CORES = $(ROUTE_CORES)
+# a detailed route takes 28 to 31 GB, so the route and eco stages of the two
+# revisions take turns under make -j by a lock in the build folder
+ROUTE_LOCK = $(BUILD)/route.lock
+
+route finish eco-parasitics eco: private FLOW_CORES = $(ROUTE_CORES)
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
-		$(ORFS) PRE_DETAIL_ROUTE_TCL=flow/route_gcells.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+		flock $(ROUTE_LOCK) $(ORFS) PRE_DETAIL_ROUTE_TCL=flow/route_gcells.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 finish: route
 	$(call flow_stage,finish,$(FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(ORFS) do-finish do-gds)
@@ -90,13 +94,19 @@ ECO_ROUTE = attempt=1 && input=$(ECO_RESULTS)/7_1_repair.odb && \
 		input=$(ECO_RESULTS)/7_2_retry_$$attempt.odb && [ $$attempt -lt 3 ] && [ -e $$input ] || exit 1; \
 		attempt=$$((attempt + 1)); \
 	done
-eco: finish
-	$(call flow_stage,eco,$(ECO_INPUTS),$(ECO_RESULTS)/6_final.gds,\
-		rm -f $(ECO_RESULTS)/7_2_retry_*.odb && \
-		signoff run $(CONFIG) -D layout=base --only parasitics -j $(FLOW_CORES) --out $(ECO_PARASITICS) && \
+# the extraction is a stage of its own, so that a change of the eco script
+# alone does not extract the same layout again (12 minutes)
+ECO_PARASITICS_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(CONFIG) signoff/bergelmir_dms.limits.toml
+eco-parasitics: finish
+	$(call flow_stage,eco-parasitics,$(ECO_PARASITICS_INPUTS),$(ECO_PARASITICS)/parasitics/FF.spef,\
+		signoff run $(CONFIG) -D layout=base --only parasitics -j $(FLOW_CORES) --out $(ECO_PARASITICS))
+
+eco: eco-parasitics
+	$(call flow_stage,eco,$(ECO_INPUTS) $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef,$(ECO_RESULTS)/6_final.gds,\
+		{ flock 9 && rm -f $(ECO_RESULTS)/7_2_retry_*.odb && \
 		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_repair ECO_RESULTS=$(ECO_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics && \
 		$(ECO_ROUTE) && \
-		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
+		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds; } 9>$(ROUTE_LOCK))
 
 early: $(PLACED)
 	signoff run signoff/bergelmir_dms.toml -D design_json=$(DESIGN_JSON) --early $(PLACED_DATABASE) \
@@ -154,7 +164,9 @@ FINAL_BASE_FLOORPLAN ?= build/flow/results/asap7/bergelmir_dms/base/2_floorplan.
 FINAL_STAGES = synth floorplan place cts grt route finish eco check-floorplan check-final clock-report signoff-run scan-shift reset-xcheck
 
 .PHONY: $(addprefix final-,$(FINAL_STAGES)) final-early
-$(addprefix final-,$(FINAL_STAGES)): final-%: final-source
+# the final floorplan reads the base one, so under make -j every final
+# stage waits for it
+$(addprefix final-,$(FINAL_STAGES)): final-%: final-source floorplan
 	$(MAKE) --no-print-directory $* FLOW_REVISION=final FLOW_BUILD=$(FINAL_SOURCE)/flow DESIGN_JSON=$(FINAL_SOURCE)/design.json
 
 final-early: final-place

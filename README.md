@@ -137,8 +137,9 @@ installs the Python packages from the distribution.
     make place          # synthesis, floorplan and placement under build/flow (make place-gp stops after global placement)
     make finish         # the flow on to the clock tree, routing and GDS
     make eco            # sign-off's parasitics of the routed layout, repair and scan-end swap on it, its route in new sessions, its own GDS
-    make signoff        # from a clean checkout, for each revision: GDS, eco, signoff run, scan shift, reset run, final floorplan check,
-                        # clock report; then the layout comparison and both revisions' hand-off views
+    make -j2 signoff    # from a clean checkout, for each revision: GDS, eco, signoff run, scan shift, reset run, final floorplan check,
+                        # clock report; then the layout comparison and both revisions' hand-off views. the two revisions'
+                        # flows run side by side, and their route and eco stages take turns (build/route.lock)
     make clock-report   # clock arrivals and every port register, per mode and corner, on the eco layout
     make handoff        # GDS, netlist, LEF, Liberty per corner, SPEF, SDC into build/handoff/base (HANDOFF_VARIANT=final)
     make compare-layouts            # pins and macros of the two revisions' final layouts

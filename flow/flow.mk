@@ -16,7 +16,9 @@ ROUTE_CORES ?= 14
 FLOW_DESIGN_CONFIG = flow/config.mk
 FLOW_SETTINGS = DESIGN_CONFIG=$(FLOW_DESIGN_CONFIG) WORK_HOME=$(FLOW_BUILD) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
+
+# the flow's goals of one stage must run in order, also under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
 
 FLOW_COMMON_INPUTS = flow/config.mk flow/layer_rc.tcl
 SYNTH_INPUTS       = $(FLOW_COMMON_INPUTS) $(DESIGN_JSON) $(FLOW_RTL) flow/synth.tcl constraints/func.sdc

@@ -9,10 +9,10 @@ the chip holds two instances of the block. The block has two revisions,
 base and final, built in one outline with the same pins, macro placement
 and power grid.
 
-The block is not signed off. Figures taken from a layout come from run 13,
-the base revision after its eco stage, whose sign-off leaves two misses at
-the FF corner, unless they name run 06 or run 14f, the final revision
-after its eco stage (Figures from runs 06, 13 and 14f).
+The block is not signed off. Figures taken from a layout come from run 19,
+the base revision after its eco stage, whose sign-off leaves one hold miss
+of 0.48 ps at the FF corner, unless they name run 06 or run 19f, the final
+revision after its eco stage (Figures from runs 06, 19 and 19f).
 
 Revisions
 ---------
@@ -37,7 +37,7 @@ Revisions
 With the blend enable at 0 the final revision gives the base revision's
 output bit for bit and with the same timing (Bergelmir-DMS design
 specification, Final revision). The comparison of the two revisions'
-layouts (``make compare-layouts``, runs 14 and 14f) finds the outline, the
+layouts (``make compare-layouts``, runs 19 and 19f) finds the outline, the
 112 ports with their 165 pin shapes, and the 20 macros identical.
 
 Hand-off views
@@ -171,12 +171,12 @@ um (28 straps) and the ``VDD`` straps at x = 6.16 + 10.8k um (27 straps).
 The chip grid reaches them from the Pad layer through V9 and must feed
 every strap.
 
-The sign-off of run 13 gives 196.8 mW at TT on the testbench workload, one
+The sign-off of run 19 gives 196.9 mW at TT on the testbench workload, one
 pixel per cycle. That is 281 mA in each rail at 0.70 V for one engine, and
 562 mA for both. The figure is an estimate, since the macros draw their
 Liberty power from typical-only views (about 3.2 mW for each macro, above
 the specification's estimates of 2.5 mW and 1.5 mW). The final revision
-draws 197.5 mW in run 14f's sign-off, 282 mA in each rail.
+draws 197.5 mW in run 19f's sign-off, 282 mA in each rail.
 
 The specification allows a static drop of 3% per rail from the bumps to the
 cells. Because the drops of the chip grid and the block add, the block takes
@@ -198,10 +198,10 @@ other half.
    * - share of the block, M9 pins to the cells
      - 1.5% (10.5 mV)
      - 1.5% (10.5 mV)
-   * - base block in run 13, fed at every M9 pin (estimate)
+   * - base block in run 19, fed at every M9 pin (estimate)
      - 0.96% (6.7 mV)
      - 0.90% (6.3 mV)
-   * - final block in run 14f, fed at every M9 pin (estimate)
+   * - final block in run 19f, fed at every M9 pin (estimate)
      - 0.80% (5.6 mV)
      - 0.76% (5.3 mV)
 
@@ -215,7 +215,7 @@ uncertainty, the specification's, which the jitter of the chip clock at the
 pin must stay within.
 
 The clock tree starts at ``clk`` and reaches 20,179 register clock pins
-and the 20 SRAM clock pins. The clock report of run 13 (``make
+and the 20 SRAM clock pins. The clock report of run 19 (``make
 clock-report``) gives the late arrival at the registers from the input of
 the driver that the constraints assume, with their derates. The timing
 models of run 06 give the clock tree path from the pin itself, underated,
@@ -225,16 +225,16 @@ to every register and SRAM.
    :header-rows: 1
 
    * - corner
-     - registers, late, from the assumed driver (run 13 clock report)
+     - registers, late, from the assumed driver (run 19 clock report)
      - clock tree path of the models, rising edge (run 06 layout)
    * - SS
-     - 417.8 to 566.6 ps, mean 504.3 ps
+     - 420.3 to 568.5 ps, mean 506.6 ps
      - 278.3 to 451.2 ps
    * - TT
-     - 317.0 to 439.7 ps, mean 380.5 ps
+     - 318.7 to 440.7 ps, mean 382.0 ps
      - 222.7 to 374.2 ps
    * - FF
-     - 262.6 to 371.2 ps, mean 313.0 ps
+     - 263.9 to 371.8 ps, mean 314.1 ps
      - 190.2 to 331.3 ps
 
 The chip clock tree must reach ``clk`` ahead of the spine's registers by
@@ -284,9 +284,9 @@ covers the noise stage across the spine. The block's constraints drive
 every input with a ``BUFx2_ASAP7_75t_R`` and load every output with 5 fF.
 ``rst_n``, ``test_mode`` and ``scan_en`` have no port budget.
 
-In run 13 every one of the 310 port registers lies within 44.45 ps of the
-mean (476.5 to 541.9 ps at SS, mean 507.6 ps, in the clock report; worst
-34.3 ps from the mean in sign-off).
+In run 19 every one of the 310 port registers lies within 44.45 ps of the
+mean (482.8 to 543.6 ps at SS, mean 509.7 ps, in the clock report; worst
+33.6 ps from the mean in sign-off).
 
 Output ready latency
 --------------------
@@ -315,7 +315,7 @@ Scan and test
 
 Every flip-flop except the two of the reset synchronizer is an ``SDFH``
 scan flop. The flops are stitched by location into 16 chains of 1,261 to
-1,262 flops (run 13), each chain covering one vertical strip of the core.
+1,262 flops (run 19), each chain covering one vertical strip of the core.
 The chain order is in the netlist.
 
 .. list-table::
@@ -369,33 +369,33 @@ Two engines
 
 Each instance has its own streams, reset and scan ports, so the chip
 carries 32 chains from both. Both draw about 562 mA in each rail
-together (run 13, an estimate). The drop of each instance is held to the
+together (run 19, an estimate). The drop of each instance is held to the
 block's share alone, so the chip grid must meet its own share at the pins
 of both instances at once.
 
-Figures from runs 06, 13 and 14f
+Figures from runs 06, 19 and 19f
 --------------------------------
 
-Run 13 took the base revision through its eco stage, and its sign-off
-passes every class but two misses at the FF corner: hold by 2.3 ps on two
-endpoints, and the slew of one scan-enable net by 4.3 ps. Both stand with
-their figures in the sign-off pending list. The views of the shipping
-layout are built from the eco variant. ``make handoff`` built the base
-revision's views from run 13's layout in 9 min 52 s on one thread, and
+Run 19 took the base revision through its eco stage, and its sign-off
+passes every class but hold at the FF corner, missed by 0.48 ps on one
+endpoint. Run 19f took the final revision through the same stage, and its
+sign-off passes every class but setup at the SS corner, missed by 1.3 ps
+on one input path. Both misses stand with their figures in the sign-off
+pending list. The views are built from the eco variants. ``make handoff``
+built the base revision's views from run 19's layout in 9 min 10 s and the
+final revision's from run 19f's in 9 min 1 s, each on four threads, and
 the clock tree paths of those models were not read.
 
 The power, the currents, the block's IR drop, the clock arrivals, the
-port-register spread and the chain lengths come from run 13. The clock
-tree paths of the timing models, the arc shift of the clock driving cell
-and the models' indifference to the derates were seen on models written
-from run 06's layout. The outline, the pins, the layers, the power grid,
-the port budgets, the uncertainty, the output ready latency, the reset
-rules and the scan ports are fixed for both revisions.
+port-register spread and the chain lengths come from run 19, and from run
+19f where the final revision is named. The clock tree paths of the timing
+models, the arc shift of the clock driving cell and the models'
+indifference to the derates were seen on models written from run 06's
+layout. The outline, the pins, the layers, the power grid, the port
+budgets, the uncertainty, the output ready latency, the reset rules and
+the scan ports are fixed for both revisions.
 
-Run 14f took the final revision through the same eco stage. Its sign-off
-passes every class but setup at SS by 3.2 ps on one input path and hold at
-FF by 16.1 ps on one scan input, both in the pending list. On its layout
-the clock report finds the 335 port registers between 454.8 and 505.5 ps
-at SS (mean 487.0 ps), 339.8 and 392.2 ps at TT (mean 371.4 ps), and
-276.2 and 330.4 ps at FF (mean 308.4 ps), and the 16 scan chains hold
-1,328 flops each. No views of the final revision have been built.
+On run 19f's layout the clock report finds the 335 port registers between
+454.8 and 505.5 ps at SS (mean 487.0 ps), 339.8 and 392.2 ps at TT (mean
+371.4 ps), and 276.2 and 330.4 ps at FF (mean 308.4 ps), and the 16 scan
+chains hold 1,328 flops each.

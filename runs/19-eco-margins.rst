@@ -183,3 +183,135 @@ rebuild the stage:
      - 310 port registers, 0 beyond 44.45 ps of the mean at slow
        (482.8 to 543.6 ps), typical (362.8 to 417.0 ps) and fast
        (296.1 to 348.4 ps), the same in shift mode
+
+Run 19f, final revision's eco stage
+-----------------------------------
+
+``make final-eco`` at ``f99e931`` was stopped by hand after its repair
+step. The repair gave up at -11.3 ps on the link that the chain-end swap
+made (``u_gf_v/u_mem_0/access_delayed``, +64.1 ps, swapped with
+``u_gf_v/cross_low_6[6]``, -8.8 ps, again followed by
+``u_mem_0/captured[52]``). ``c653f49`` added a step after the repair that
+puts delay cells in front of a scan input left in violation, and a scratch
+run of the repair step with it ended at hold +10.00 ps. ``make final-eco``
+then ran at ``c653f49``:
+
+::
+
+   [INFO RSZ-0046] Found 1154 endpoints with hold violations.
+       final |       0 |       2 |            0 |    +0.3% | -11.293 | -11.293 | u_gf_v/u_mem_0/captured[52]$_DFF_P_/SI
+   eco: 1 delay cells in front of u_gf_v/u_mem_0/captured[52]$_DFF_P_/SI (hold -11.3 ps, now +39.8 ps)
+   eco: repaired
+   worst slack max 10.95
+   worst slack min 10.00
+   eco: 2244 nets to route again
+
+The eco netlist has 1,125 cells more than the finish stage's, all of them
+``HB4xp67``. The first route attempt stopped on DRT-1231 at
+``u_gf_v/box_b[79]/SE`` and ``u_chroma/column_delay[25][7]/SE``, and the
+second, with 99 nets stripped, ended clean after five iterations (1,132,
+52, 34, 1, 0) in 24 min 53 s, peaking at 28.0 GB. The stage took
+103 min 15 s, its extraction included. The flow's own report gives setup
+-0.77 ps on ``s_axis_tdata[14]`` to ``u_input/parse_state[0]``, which read
++10.95 ps in the repair, and hold +3.31 ps.
+
+Sign-off of run 19f (``make final-signoff-run SIGNOFF_JOBS=8``) took
+52 min 54 s: SIGNOFF FAIL with 28 classes passed, slack failed and record
+open (the release run writes the final revision's first row). The hold row
+in signoff/pending had nothing left under it and was removed.
+
+::
+
+   fail setup/func/SS: -0.001317 ns (at least 0), s_axis_tdata[14] to u_input/parse_state[0]$_SDFFE_PP0P_/D; 1 of 44624 endpoints miss, by 0.001317 ns in all
+
+.. list-table:: Final revision, sign-off
+   :header-rows: 1
+
+   * - figure
+     - run 14f
+     - run 19f
+   * - setup, func SS
+     - -3.2 ps (1 endpoint)
+     - -1.3 ps (1 endpoint, the same path)
+   * - setup, func TT / FF
+     - +161.1 / +231.3 ps
+     - +160.7 / +230.5 ps
+   * - hold, SS / TT / FF
+     - +12.1 / +10.7 / -16.1 ps (1 endpoint)
+     - +12.0 / +10.7 / +7.9 ps
+   * - port-register skew, worst
+     - 34.7 ps
+     - 34.7 ps (0 of 335 over)
+   * - clock-pin slew, worst at TT
+     - 40.4 ps
+     - 40.5 ps
+   * - max slew, max capacitance
+     - 0, 0 over
+     - 0, 0 over
+   * - frozen ports, pins, pin order, outline, V7 to M9
+     - 0 changes
+     - 0 changes
+   * - DRC, LVS
+     - 0, 7 of 7
+     - 0, 7 of 7
+   * - IR drop VDD / VSS
+     - 0.80 / 0.76%
+     - 0.80 / 0.76%
+   * - power at TT
+     - 197.5 mW
+     - 197.5 mW
+   * - placed cells
+     - 159,691
+     - 159,694
+
+The setup path is the one that run 14f missed. Its hold buffers stand on
+nets that the repair changed, and the repair read the path at +10.95 ps on
+their placement estimate, above the 10 ps setup margin, so it was not
+touched. The base revision's hold miss and this one have the same cause:
+the estimate of a changed net differs from the extraction after the route
+by more than the margin.
+
+Own checks on run 19f's layout, run directly on ``eco/6_final.*`` where a
+make target would first rebuild the eco stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - layout comparison (``make compare-layouts``, runs 19 and 19f)
+     - outline, 112 ports with 165 shapes and 20 macros match
+       (``runs/19-layouts.rpt``)
+   * - scan shift (``scripts/scan_shift/run.sh``)
+     - PASS, 16 chains of 1,328 flops, 0 mismatches in 2,720 cycles
+   * - reset run (``make final-reset-xcheck``)
+     - PASS
+   * - floorplan check (``flow/check_floorplan.tcl`` on the eco layout)
+     - 10 of 10 pass: utilization 52.62% with the synthesized netlist,
+       taps and macros (58.48% as placed), SLVT 21.5% of 159,694 cells
+   * - clock report (``make final-clock-report``)
+     - 335 port registers, 0 beyond 44.45 ps of the mean at slow
+       (454.8 to 505.5 ps), typical (339.8 to 392.2 ps) and fast
+       (276.2 to 330.4 ps), the same in shift mode
+
+``make handoff`` built the base revision's views from run 19's layout in
+9 min 10 s and ``make handoff HANDOFF_VARIANT=final`` the final
+revision's from run 19f's in 9 min 1 s.
+
+What was not done
+-----------------
+
+Neither layout is signed off, so release 1.0 has not been made. The
+estimate of the nets that the repair changes was compared with the
+extraction on one net only (above), not over all changed nets, and a
+second eco round on the eco layout with its own extracted parasitics was
+not tried. The eco script changed after both runs (``cc3e383``: the
+extraction as a stage of its own, and delay cells for every endpoint left
+under half the hold margin where setup has room). Scratch runs of that
+repair step on run 19's data found only the two ``parse_state`` input
+paths, which setup holds back, and a hold margin of 15 ps found 4,237
+endpoints instead of 1,073 (area +1.1% instead of +0.3%), so it was not
+taken. A release run from a clean checkout (``make -j2 signoff
+RECORD=--record`` at ``13c05bc``) was started. Its floorplan equals the
+working build's file for file, and its placement matches it instance for
+instance (name, master, location and orientation of 148,984 instances).

@@ -313,5 +313,7 @@ paths, which setup holds back, and a hold margin of 15 ps found 4,237
 endpoints instead of 1,073 (area +1.1% instead of +0.3%), so it was not
 taken. A release run from a clean checkout (``make -j2 signoff
 RECORD=--record`` at ``13c05bc``) was started. Its floorplan equals the
-working build's file for file, and its placement matches it instance for
-instance (name, master, location and orientation of 148,984 instances).
+working build's file for file, and its placement and clock tree match it
+instance for instance (name, master, location and orientation of 148,984
+and 158,304 instances). Its later stages had not run when this was
+written.

@@ -315,5 +315,8 @@ taken. A release run from a clean checkout (``make -j2 signoff
 RECORD=--record`` at ``13c05bc``) was started. Its floorplan equals the
 working build's file for file, and its placement and clock tree match it
 instance for instance (name, master, location and orientation of 148,984
-and 158,304 instances). Its later stages had not run when this was
-written.
+and 158,304 instances). After its global route the same masters stand
+at the same places (159,281 instances), but 79 of the hold buffers that
+the stage adds carry other numbers in their names (``hold16567`` for
+``hold16569``), so the release run's detailed route need not repeat run
+11's exactly. Its later stages had not run when this was written.

@@ -31,9 +31,12 @@ CTS_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/3_place.odb $(FLOW_R
 GRT_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/grt_layers.tcl
 ROUTE_INPUTS       = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/route_gcells.tcl
 FINISH_INPUTS      = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
-ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/bergelmir_dms/eco
-ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco.tcl flow/scan_ends.tcl \
+ECO_REPAIR_RESULTS = $(FLOW_BUILD)/results/asap7/bergelmir_dms/eco_repair
+ECO_REPAIR_INPUTS  = $(ROUTE_COMMON_INPUTS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco.tcl flow/scan_ends.tcl \
 	flow/port_registers.tcl flow/route_gcells.tcl flow/eco_route.tcl
+ECO_RESULTS        = $(FLOW_BUILD)/results/asap7/bergelmir_dms/eco
+ECO_INPUTS         = $(ROUTE_COMMON_INPUTS) $(ECO_REPAIR_RESULTS)/6_final.odb $(ECO_REPAIR_RESULTS)/6_final.sdc constraints/flow.sdc \
+	constraints/func.sdc flow/eco_swap.tcl
 
 # a stage runs again only when the digest of its inputs and settings differs
 # from the one recorded after its last run, so a new date alone changes nothing
@@ -47,7 +50,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-gp cts grt route finish eco-parasitics eco early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
+.PHONY: synth floorplan place place-gp cts grt route finish eco-parasitics eco-repair eco-swap-parasitics eco early check-final clock-report check-floorplan check-floorplan-test report-place layout-image
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -77,7 +80,7 @@ grt: cts
 # revisions take turns under make -j by a lock in the build folder
 ROUTE_LOCK = $(BUILD)/route.lock
 
-route finish eco-parasitics eco: private FLOW_CORES = $(ROUTE_CORES)
+route finish eco-parasitics eco-repair: private FLOW_CORES = $(ROUTE_CORES)
 route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
 		flock $(ROUTE_LOCK) $(ORFS) PRE_DETAIL_ROUTE_TCL=flow/route_gcells.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -88,12 +91,12 @@ finish: route
 # repair on the routed database with the parasitics that sign-off extracts
 # from it, the route of the repaired database in new sessions (at most
 # three, each after a stop on a pin without access), then the final report
-# and GDS of the eco variant, which sign-off reads
+# and GDS of the eco_repair variant
 ECO_PARASITICS = $(FLOW_BUILD)/eco_parasitics
-ECO_ROUTE = attempt=1 && input=$(ECO_RESULTS)/7_1_repair.odb && \
+ECO_ROUTE = attempt=1 && input=$(ECO_REPAIR_RESULTS)/7_1_repair.odb && \
 	until $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route_$$attempt \
-		ECO_RESULTS=$(ECO_RESULTS) ECO_ROUTE_INPUT=$$input ECO_ROUTE_ATTEMPT=$$attempt; do \
-		input=$(ECO_RESULTS)/7_2_retry_$$attempt.odb && [ $$attempt -lt 3 ] && [ -e $$input ] || exit 1; \
+		ECO_RESULTS=$(ECO_REPAIR_RESULTS) ECO_ROUTE_INPUT=$$input ECO_ROUTE_ATTEMPT=$$attempt; do \
+		input=$(ECO_REPAIR_RESULTS)/7_2_retry_$$attempt.odb && [ $$attempt -lt 3 ] && [ -e $$input ] || exit 1; \
 		attempt=$$((attempt + 1)); \
 	done
 # the extraction is a stage of its own, so that a change of the eco script
@@ -103,12 +106,32 @@ eco-parasitics: finish
 	$(call flow_stage,eco-parasitics,$(ECO_PARASITICS_INPUTS),$(ECO_PARASITICS)/parasitics/FF.spef,\
 		signoff run $(CONFIG) -D layout=base --only parasitics -j $(FLOW_CORES) --out $(ECO_PARASITICS))
 
-eco: eco-parasitics
-	$(call flow_stage,eco,$(ECO_INPUTS) $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef,$(ECO_RESULTS)/6_final.gds,\
-		{ flock 9 && rm -f $(ECO_RESULTS)/7_2_retry_*.odb && \
-		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_repair ECO_RESULTS=$(ECO_RESULTS) ECO_PARASITICS=$(ECO_PARASITICS)/parasitics && \
+eco-repair: eco-parasitics
+	$(call flow_stage,eco-repair,$(ECO_REPAIR_INPUTS) $(ECO_PARASITICS)/parasitics/SS.spef $(ECO_PARASITICS)/parasitics/FF.spef,\
+		$(ECO_REPAIR_RESULTS)/6_final.gds,\
+		{ flock 9 && rm -f $(ECO_REPAIR_RESULTS)/7_2_retry_*.odb && \
+		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_1_eco_repair ECO_RESULTS=$(ECO_REPAIR_RESULTS) \
+			ECO_PARASITICS=$(ECO_PARASITICS)/parasitics && \
 		$(ECO_ROUTE) && \
-		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds; } 9>$(ROUTE_LOCK))
+		$(ORFS) FLOW_VARIANT=eco_repair do-6_final.sdc do-6_report do-gds; } 9>$(ROUTE_LOCK))
+
+# threshold-voltage swaps on the repaired layout, timed on sign-off's
+# extraction of it, then the final report and GDS of the eco variant, which
+# sign-off reads. the swaps need no route, so these stages do not take the
+# route lock and run on the flow's 8 threads.
+ECO_SWAP_PARASITICS = $(FLOW_BUILD)/eco_swap_parasitics
+ECO_SWAP_PARASITICS_INPUTS = $(ECO_REPAIR_RESULTS)/6_final.odb $(ECO_REPAIR_RESULTS)/6_final.gds $(CONFIG) \
+	signoff/bergelmir_dms.limits.toml
+eco-swap-parasitics: eco-repair
+	$(call flow_stage,eco-swap-parasitics,$(ECO_SWAP_PARASITICS_INPUTS),$(ECO_SWAP_PARASITICS)/parasitics/FF.spef,\
+		signoff run $(CONFIG) -D layout=eco_repair --only parasitics -j $(FLOW_CORES) --out $(ECO_SWAP_PARASITICS))
+
+eco: eco-swap-parasitics
+	$(call flow_stage,eco,$(ECO_INPUTS) $(ECO_SWAP_PARASITICS)/parasitics/SS.spef $(ECO_SWAP_PARASITICS)/parasitics/FF.spef,\
+		$(ECO_RESULTS)/6_final.gds,\
+		$(ORFS) run RUN_SCRIPT=flow/eco_swap.tcl RUN_LOG_NAME_STEM=8_1_eco_swap ECO_INPUT=$(ECO_REPAIR_RESULTS) \
+			ECO_RESULTS=$(ECO_RESULTS) ECO_PARASITICS=$(ECO_SWAP_PARASITICS)/parasitics && \
+		$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
 early: $(PLACED)
 	signoff run signoff/bergelmir_dms.toml -D design_json=$(DESIGN_JSON) --early $(PLACED_DATABASE) \
@@ -163,7 +186,7 @@ report-place: place
 # layout's floorplan is only read: a base stage started from here with
 # another FLOW_CORES would rebuild the base.
 FINAL_BASE_FLOORPLAN ?= build/flow/results/asap7/bergelmir_dms/base/2_floorplan.odb
-FINAL_STAGES = synth floorplan place cts grt route finish eco check-floorplan check-final clock-report signoff-run scan-shift reset-xcheck
+FINAL_STAGES = synth floorplan place cts grt route finish eco-repair eco-swap-parasitics eco check-floorplan check-final clock-report signoff-run scan-shift reset-xcheck
 
 .PHONY: $(addprefix final-,$(FINAL_STAGES)) final-early
 # the final floorplan reads the base one, so under make -j every final

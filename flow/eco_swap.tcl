@@ -1,0 +1,176 @@
+# the eco repair times the nets that it changes on the placement estimate,
+# which was off by up to 12 ps on single paths (runs 19 and 19f). the
+# endpoints that its route leaves short are mended here by threshold-voltage
+# swaps, timed on sign-off's extraction of the repaired layout. a swap keeps
+# the cell's layout and pins, so the extracted wires stay valid and nothing
+# is routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+proc read_parasitics {} {
+    read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+    read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+}
+read_parasitics
+
+# the constraints follow the parasitics, so that the port delays count from
+# the register nearest the mean clock arrival as sign-off chooses it
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc eco_report {stage} {
+    puts "eco: $stage"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+eco_report "routed"
+
+# targets
+# an endpoint under 2 ps is mended. a swap may not take another endpoint
+# through the swapped cell under 10 ps of setup or 5 ps of hold, unless it
+# was there before.
+set setup_target 2.0
+set hold_target 2.0
+set setup_keep 10.0
+set hold_keep 5.0
+
+# the same cell one flavour faster (step 1) or slower (step -1)
+set flavours {R L SL}
+proc neighbour_master {inst step} {
+    global db flavours
+    if {![regexp {^(.+)_(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour]} { return "NULL" }
+    set index [expr {[lsearch $flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $flavours]} { return "NULL" }
+    return [$db findMaster ${stem}_[lindex $flavours $index]]
+}
+
+proc slack_value {value} {
+    if {![string is double -strict $value]} { return 1e9 }
+    return $value
+}
+
+# worst setup and hold slack over the data pins of a cell. a clock pin's
+# own slack describes its clock path, not the data through the cell.
+proc cell_slacks {cell} {
+    set setup 1e9
+    set hold 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} continue
+        set setup [expr {min($setup, [slack_value [get_property $pin slack_max]])}]
+        set hold [expr {min($hold, [slack_value [get_property $pin slack_min]])}]
+    }
+    return [list $setup $hold]
+}
+
+# the data path of each endpoint short of its target, as cells and their
+# delays along the path. every path is read before any pin query, since a
+# pin query frees the paths. the objects are kept rather than their names,
+# since the network's names and the database's differ in escapes.
+proc short_paths {delay_type target} {
+    set paths {}
+    foreach path [find_timing_paths -path_delay $delay_type -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+        set points {}
+        foreach point [get_property $path points] {
+            lappend points [list [get_property $point pin] [get_property $point arrival]]
+        }
+        lappend paths [list [get_property $path endpoint] $points]
+    }
+
+    # a path starts at the launching register's output, which is tried first
+    set found {}
+    foreach path $paths {
+        lassign $path endpoint points
+        set cells {}
+        set previous ""
+        foreach point $points {
+            lassign $point pin arrival
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                set delay [expr {$previous eq "" ? 1e6 : $arrival - $previous}]
+                set cell [get_cells -of_objects $pin]
+                lappend cells [list $cell [sta::sta_to_db_inst $cell] $delay]
+            }
+            set previous $arrival
+        }
+        lappend found [list $endpoint $cells]
+    }
+    return $found
+}
+
+proc endpoint_slack {endpoint delay_type} {
+    set property [expr {$delay_type eq "max" ? "slack_max" : "slack_min"}]
+    return [slack_value [get_property $endpoint $property]]
+}
+
+# swaps one cell a flavour faster (setup) or slower (hold) and keeps the
+# swap only where the endpoint gains and no pin of the cell falls under the
+# kept margins
+set swaps 0
+proc try_swap {cell inst endpoint delay_type} {
+    global setup_keep hold_keep swaps
+    set step [expr {$delay_type eq "max" ? 1 : -1}]
+    set master [neighbour_master $inst $step]
+    if {$master eq "NULL"} { return 0 }
+    set old_master [$inst getMaster]
+    set before [endpoint_slack $endpoint $delay_type]
+    lassign [cell_slacks $cell] setup_before hold_before
+
+    $inst swapMaster $master
+    set after [endpoint_slack $endpoint $delay_type]
+    lassign [cell_slacks $cell] setup_after hold_after
+    set setup_floor [expr {min($setup_before, $setup_keep)}]
+    set hold_floor [expr {min($hold_before, $hold_keep)}]
+    if {$after <= $before || $setup_after < $setup_floor || $hold_after < $hold_floor} {
+        $inst swapMaster $old_master
+        return 0
+    }
+    utl::report [format "eco: %s %s to %s for %s (%+.2f to %+.2f ps)" \
+        [$inst getName] [$old_master getName] [$master getName] [get_full_name $endpoint] $before $after]
+    incr swaps
+    return 1
+}
+
+proc mend {delay_type target} {
+    set mended 0
+    foreach entry [short_paths $delay_type $target] {
+        lassign $entry endpoint cells
+        set endpoint_inst ""
+        if {![get_property $endpoint is_port]} { set endpoint_inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]] }
+
+        # cells with the longest delay on the path first
+        foreach candidate [lsort -real -decreasing -index 2 $cells] {
+            if {[endpoint_slack $endpoint $delay_type] >= $target} break
+            lassign $candidate cell inst
+            if {$inst eq $endpoint_inst || [$inst isBlock]} continue
+            while {[endpoint_slack $endpoint $delay_type] < $target && [try_swap $cell $inst $endpoint $delay_type]} {}
+        }
+        if {[endpoint_slack $endpoint $delay_type] < $target} {
+            utl::report [format "eco: %s left at %+.2f ps (%s)" [get_full_name $endpoint] [endpoint_slack $endpoint $delay_type] $delay_type]
+        }
+        incr mended
+    }
+    return $mended
+}
+
+# a swapped cell's nets may be timed without their extracted parasitics
+# once the cell changes, so every round ends by reading the parasitics again
+for {set round 1} {$round <= 3} {incr round} {
+    set count [expr {[mend max $setup_target] + [mend min $hold_target]}]
+    utl::report "eco: round $round, $count endpoints under target, $swaps swaps in all"
+    if {$count == 0} break
+    read_parasitics
+    eco_report "round $round"
+}
+eco_report "swapped"
+
+# the fill, the wires and the constraints stay as routed
+set eco_results $::env(ECO_RESULTS)
+file mkdir $eco_results
+write_db $eco_results/6_1_fill.odb
+foreach name {6_1_fill.sdc 5_route.sdc} {
+    file copy -force $::env(ECO_INPUT)/6_final.sdc $eco_results/$name
+}

@@ -96,16 +96,20 @@ Open, with figures from runs 19 and 19f (runs/19-eco-margins.rst):
   layers pass.
 - Both misses come from the placement estimate of nets that the eco
   repair changes, which differs from the extraction after the route by
-  more than the 10 ps margins. The estimate has not been compared with the
-  extraction over all changed nets. A second eco round on the eco layout,
-  with sign-off's parasitics of that layout, has not been tried.
-- Release 1.0. A release run from a clean checkout with an empty build
-  folder (`make -j2 signoff RECORD=--record` at commit `13c05bc`) has
-  started, and it had not reached detailed routing when these figures
-  were written. The eco script has changed since runs 19 and 19f (the
-  extraction is a stage of its own, and the delay-cell step now takes
-  every endpoint left short of half the hold margin where setup has
-  room), and the release run uses it.
+  more than the 10 ps margins. The eco stage now ends with a second step
+  (`flow/eco_swap.tcl`, commit after `060dda6`): sign-off's extraction of
+  the repaired layout, then threshold-voltage swaps on every endpoint left
+  under 2 ps, which keep the layout and its wires, so nothing is routed
+  again. It has been run only on a synthesized netlist without wires, to
+  exercise its swaps; it has not yet run on a routed layout.
+- Release 1.0. The build folder of the earlier release run was lost with
+  the machine, so a new release run (`make -j2 signoff RECORD=--record`
+  from a clean checkout with an empty build folder) started at commit
+  `060dda6` and will take the new eco step when it reaches the eco
+  stages. Synthesis to global route of both revisions and the base
+  revision's detailed route take about six hours, the eco stages and the
+  final revision's route about seven more, so the run spans several
+  sessions through the build cache.
 - Hand-off views: `make handoff` built both revisions' views from the
   layouts of runs 19 and 19f, which are not signed off.
 - Detailed routing of one revision takes about 4 h on 14 threads, and the
@@ -130,7 +134,8 @@ installs the Python packages from the distribution.
     make bench          # signoff run --only lock,design,bench
     make place          # synthesis, floorplan and placement under build/flow (make place-gp stops after global placement)
     make finish         # the flow on to the clock tree, routing and GDS
-    make eco            # sign-off's parasitics of the routed layout, repair and scan-end swap on it, its route in new sessions, its own GDS
+    make eco-repair     # sign-off's parasitics of the routed layout, repair and scan-end swap on it, its route in new sessions, its own GDS
+    make eco            # then sign-off's parasitics of that layout, threshold-voltage swaps where an endpoint is short, the final GDS
     make -j2 signoff    # from a clean checkout, for each revision: GDS, eco, signoff run, scan shift, reset run, final floorplan check,
                         # clock report; then the layout comparison and both revisions' hand-off views. the two revisions'
                         # flows run side by side, and their route and eco stages take turns (build/route.lock)

@@ -27,6 +27,7 @@ proc eco_report {stage} {
     report_worst_slack -max
     report_worst_slack -min
     report_tns
+    puts "max slew violations [sta::max_slew_violation_count], max capacitance violations [sta::max_capacitance_violation_count]"
 }
 eco_report "routed"
 
@@ -107,8 +108,8 @@ proc endpoint_slack {endpoint delay_type} {
 }
 
 # swaps one cell a flavour faster (setup) or slower (hold) and keeps the
-# swap only where the endpoint gains and no pin of the cell falls under the
-# kept margins
+# swap only where the endpoint gains, no pin of the cell falls under the
+# kept margins and no slew or capacitance limit is broken
 set swaps 0
 proc try_swap {cell inst endpoint delay_type} {
     global setup_keep hold_keep swaps
@@ -118,13 +119,17 @@ proc try_swap {cell inst endpoint delay_type} {
     set old_master [$inst getMaster]
     set before [endpoint_slack $endpoint $delay_type]
     lassign [cell_slacks $cell] setup_before hold_before
+    set slew_before [sta::max_slew_violation_count]
+    set capacitance_before [sta::max_capacitance_violation_count]
 
     $inst swapMaster $master
     set after [endpoint_slack $endpoint $delay_type]
     lassign [cell_slacks $cell] setup_after hold_after
     set setup_floor [expr {min($setup_before, $setup_keep)}]
     set hold_floor [expr {min($hold_before, $hold_keep)}]
-    if {$after <= $before || $setup_after < $setup_floor || $hold_after < $hold_floor} {
+    if {$after <= $before || $setup_after < $setup_floor || $hold_after < $hold_floor
+            || [sta::max_slew_violation_count] > $slew_before
+            || [sta::max_capacitance_violation_count] > $capacitance_before} {
         $inst swapMaster $old_master
         return 0
     }

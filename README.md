@@ -97,7 +97,7 @@ Open, with figures from runs 19 and 19f (runs/19-eco-margins.rst):
 - Both misses come from the placement estimate of nets that the eco
   repair changes, which differs from the extraction after the route by
   more than the 10 ps margins. The eco stage now ends with a second step
-  (`flow/eco_swap.tcl`, commit after `060dda6`): sign-off's extraction of
+  (`flow/eco_swap.tcl`, commit `5e2c494`): sign-off's extraction of
   the repaired layout, then threshold-voltage swaps on every endpoint left
   under 2 ps, which keep the layout and its wires, so nothing is routed
   again. It has been run only on a synthesized netlist without wires, to

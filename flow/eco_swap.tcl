@@ -112,27 +112,32 @@ proc endpoint_slack {endpoint delay_type} {
 # kept margins and no slew or capacitance limit is broken
 set swaps 0
 proc try_swap {cell inst endpoint delay_type} {
-    global setup_keep hold_keep swaps
+    global setup_keep hold_keep swaps limit_counts
     set step [expr {$delay_type eq "max" ? 1 : -1}]
     set master [neighbour_master $inst $step]
     if {$master eq "NULL"} { return 0 }
     set old_master [$inst getMaster]
     set before [endpoint_slack $endpoint $delay_type]
     lassign [cell_slacks $cell] setup_before hold_before
-    set slew_before [sta::max_slew_violation_count]
-    set capacitance_before [sta::max_capacitance_violation_count]
 
     $inst swapMaster $master
     set after [endpoint_slack $endpoint $delay_type]
     lassign [cell_slacks $cell] setup_after hold_after
     set setup_floor [expr {min($setup_before, $setup_keep)}]
     set hold_floor [expr {min($hold_before, $hold_keep)}]
-    if {$after <= $before || $setup_after < $setup_floor || $hold_after < $hold_floor
-            || [sta::max_slew_violation_count] > $slew_before
-            || [sta::max_capacitance_violation_count] > $capacitance_before} {
+    set kept [expr {$after > $before && $setup_after >= $setup_floor && $hold_after >= $hold_floor}]
+
+    # the limit counts search every pin, so they are read only for a swap
+    # that timing would keep
+    if {$kept} {
+        set limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+        set kept [expr {[lindex $limits 0] <= [lindex $limit_counts 0] && [lindex $limits 1] <= [lindex $limit_counts 1]}]
+    }
+    if {!$kept} {
         $inst swapMaster $old_master
         return 0
     }
+    set limit_counts $limits
     utl::report [format "eco: %s %s to %s for %s (%+.2f to %+.2f ps)" \
         [$inst getName] [$old_master getName] [$master getName] [get_full_name $endpoint] $before $after]
     incr swaps
@@ -164,6 +169,7 @@ proc mend {delay_type target} {
 # a swapped cell's nets may be timed without their extracted parasitics
 # once the cell changes, so every round ends by reading the parasitics again
 for {set round 1} {$round <= 3} {incr round} {
+    set limit_counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     set count [expr {[mend max $setup_target] + [mend min $hold_target]}]
     utl::report "eco: round $round, $count endpoints under target, $swaps swaps in all"
     if {$count == 0} break

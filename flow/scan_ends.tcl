@@ -77,13 +77,20 @@ proc chain_of {scan_input_buffer} {
     return [list $flops $links]
 }
 
-# the nets that change are kept for rerouting
+# the nets that change are kept for rerouting. the buffer at a scan output
+# is held by dont_touch during the repair, and a chain's last end moves its
+# input, so the hold is lifted for the reconnection alone (ODB-0370 in run
+# 20, the first run that swapped a last end).
 set ::scan_end_nets {}
 proc reconnect {iterm net} {
     if {[$iterm getNet] eq $net} return
     lappend ::scan_end_nets [$iterm getNet] $net
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held
 }
 
 # every link starts on the QN net of the flop now before it. a flop takes

@@ -228,3 +228,17 @@ placed, 21.3% SLVT of 152,942 cells), and the clock report with 0 of 310
 port registers beyond 44.45 ps of the mean in func at SS, TT and FF (worst
 spread 483.7 to 545.0 ps about a mean of 509.8 ps at SS) and 0 beyond
 500 ps in shift.
+
+The second sign-off, ``make signoff-run RECORD=--record`` at ``1707b9f``,
+gave SIGNOFF PASS with 28 classes passed, the lock class among them, and
+wrote its 16 figures to runs/signoff.csv (setup +8.6 ps, hold +2.27 ps,
+power 196.9 mW, 145,479 synthesized cells).
+
+::
+
+   SIGNOFF PASS bergelmir_dms: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Open: the final revision's route was at its fourth iteration (3,852
+violations) when this record was written, and its eco stages and sign-off
+have not run with the swap step. The release run (both revisions from one
+``make -j2 signoff RECORD=--record``) has not ended.

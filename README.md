@@ -11,20 +11,23 @@ residual gradient. The final revision blends the two estimates by a
 gradient weight; its RTL is the base RTL with eco/final.patch applied, and
 it is built in the base revision's floorplan.
 
-![base revision, run 19, eco layout, cells by unit](runs/19-eco-signoff.png)
+![base revision, run 20, eco layout, cells by unit](runs/20-eco-signoff.png)
 
-The design is **not signed off**. The RTL of the base revision is frozen at
-commit `8db32d9`, and the die is fixed at 299.862 x 215.460 um
-(64,608 um2). The last sign-off of each revision is of its layout after
-the eco stage: run 19 for the base revision (eco script of commit
-`f99e931`) and run 19f for the final revision (commit `c653f49`), both in
-runs/19-eco-margins.rst, with synthesis to global route from the flow at
-commit `c7811f3` and routing from commit `50389b7` (base) and `a1cb9c9`
-(final). Each revision passes every class but one. The base revision
-misses hold at FF by 0.48 ps on one endpoint, and the final revision misses
-setup at SS by 1.3 ps on one input path. Both misses stand in
-signoff/pending with their figures. No release run has ended yet, so
-runs/signoff.csv still holds run 06's recorded figures.
+The base revision is **signed off**: `signoff run` on its eco layout gave
+SIGNOFF PASS with 28 classes passed (run 20, runs/20-release-restart.rst,
+commit `1707b9f`, recorded in runs/signoff.csv), and the own checks pass
+on that layout. That layout was built from an empty build folder:
+synthesis to detailed route at commit `060dda6`, the eco stages at
+`eb541c2`, whose new last step swaps threshold-voltage flavours on the
+endpoints that sign-off's extraction of the repaired layout finds short.
+Setup is +8.6 ps and hold +2.27 ps at their worst corners, and power is
+196.9 mW. The final revision is **not signed off**: its last sign-off is
+run 19f (runs/19-eco-margins.rst), which misses setup at SS by 1.3 ps on
+one input path, from an eco stage without the swap step, and it stands in
+signoff/pending. Release 1.0 is not made. The RTL of the base revision is
+frozen at commit `8db32d9`, and the die is fixed at 299.862 x 215.460 um
+(64,608 um2). The table below still gives runs 19 and 19f, except where
+the rows above name run 20.
 
 ## Targets and results
 
@@ -83,12 +86,6 @@ revisions' eco layouts, and each fails on a broken input.
 
 Open, with figures from runs 19 and 19f (runs/19-eco-margins.rst):
 
-- Sign-off of the base revision. Run 19 passes every class but hold at FF,
-  missed by 0.48 ps on one endpoint in both modes
-  (`u_chroma/u_gf_b/line_2_delay[20][5]` to `line_2_delay[21][5]/D`). The
-  eco repair changed the launch flop's QN net and timed it on the
-  placement estimate, which gave 17.4 fF where sign-off extracted 11.3 fF
-  after the route, so the repair read +11.0 ps, above its 10 ps margin.
 - Sign-off of the final revision. Run 19f passes every class but setup at
   SS, missed by 1.3 ps on `s_axis_tdata[14]` to
   `u_input/parse_state[0]`, an input path with hold buffers that the

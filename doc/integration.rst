@@ -175,8 +175,12 @@ The sign-off of run 19 gives 196.9 mW at TT on the testbench workload, one
 pixel per cycle. That is 281 mA in each rail at 0.70 V for one engine, and
 562 mA for both. The figure is an estimate, since the macros draw their
 Liberty power from typical-only views (about 3.2 mW for each macro, above
-the specification's estimates of 2.5 mW and 1.5 mW). The final revision
-draws 197.5 mW in run 19f's sign-off, 282 mA in each rail.
+the specification's estimates of 2.5 mW and 1.5 mW). For the same reason
+the setup and hold slack of every path that starts or ends at a macro pin is
+an estimate at every corner, since the macros' timing is the typical view
+(218 ps clock to output, 50 ps setup and hold at every slew) derated by
+10%. The final revision draws 197.5 mW in run 19f's sign-off, 282 mA in
+each rail.
 
 The specification allows a static drop of 3% per rail from the bumps to the
 cells. Because the drops of the chip grid and the block add, the block takes

@@ -182,7 +182,8 @@ cycles, which is the contract of the ISP spine. The engine registers
 ``m_axis_tready`` was high in cycle ``t``, and the spine takes every beat that
 is presented, for one cycle each. ``m_axis_tvalid`` is loaded in every cycle,
 so a beat is never presented twice. ``m_axis_tdata``, ``m_axis_tuser`` and
-``m_axis_tlast`` hold their values while ``m_axis_tvalid`` is low.
+``m_axis_tlast`` hold their values while ``m_axis_tvalid`` is low, except that
+a reset clears ``m_axis_tuser`` and ``m_axis_tlast``.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +229,8 @@ the last beat carries ``s_axis_tlast``.
      -
 
 A write packet is a header followed by one or more data beats, written to
-the header's address and then to each following address. A read request is
+the header's address and then to each following address, which wraps from
+0xFF to 0x00. A read request is
 a header alone, with ``s_axis_tlast``. The register map is in the
 Bergelmir-DMS design specification, section Configuration. Writes go to the
 shadow registers and take effect at the next frame start. A packet may
@@ -280,6 +282,8 @@ Error flags
      - none
      - always 0
 
+A flag is raised in the cycle in which the beat that raises it transfers.
+
 Where requests meet
 -------------------
 
@@ -301,6 +305,9 @@ Where requests meet
    * - a read request during a flush
      - cannot arrive, because ``s_axis_tready`` is low
    * - a read request while another is pending
+     - dropped, and the overrun flag is raised
+   * - a read request in the cycle in which the status beat of the pending
+       request is loaded
      - dropped, and the overrun flag is raised
    * - a stall while a status beat is presented
      - no effect, because the beat was committed two cycles earlier

@@ -601,9 +601,10 @@ format is in the interface document.
      - none
 
 A write of an illegal value, or to a read-only or unmapped address, leaves
-the register as it was and sets the value error flag. The base revision
-takes any value of the two blend thresholds. The frame count is the
-number of frames whose last pixel has been sent, modulo 65,536.
+the register as it was and sets the value error flag. The legal values
+apply to the whole 16-bit data word. The base revision takes any value of the
+two blend thresholds. The frame count is the number of frames whose last
+pixel was loaded into the output register in an earlier cycle, modulo 65,536.
 
 Pipeline
 --------

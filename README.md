@@ -64,7 +64,11 @@ runs/13-eco-signoff.rst.
 
 IR drop and power are estimates, since the macros draw their Liberty power
 (about 3.2 mW each, above the specification's 2.5 and 1.5 mW) from
-typical-only views.
+typical-only views. The setup and hold figures of both revisions are
+estimates too for every path that starts or ends at a macro pin, since the
+macros' Liberty view exists at the typical corner only (0.7 V, 25 C, 218 ps
+clock to output, 50 ps setup and hold at every slew) and the constraints
+derate it by 10% at every corner.
 
 ## What is closed and what is open
 

@@ -48,8 +48,9 @@ Hand-off views
 (``build/flow/results/asap7/bergelmir_dms/eco``). ``make handoff
 HANDOFF_VARIANT=final`` writes those of the final revision into
 ``build/handoff/final`` from ``build/final/flow``, and ``HANDOFF_RESULTS``
-names any other folder that holds a final layout. The target does not run
-the flow, so the layout must exist first (``make eco``).
+names any other folder that holds a final layout, with
+``HANDOFF_PARASITICS`` naming its sign-off extraction. The target does not
+run the flow, so the layout must exist first (``make eco``).
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +75,7 @@ the flow, so the layout must exist first (``make eco``).
      - copies of the flow's ``6_final.spef``
    * - ``func.sdc``, ``shift.sdc``
      - block constraints by mode
-     - copies of ``constraints/``
+     - ``write_sdc`` after ``constraints/`` is read on the final layout
    * - ``SHA256SUMS``
      - checksums of the views
      - ``sha256sum``
@@ -100,11 +101,10 @@ The constraints set a ``BUFx2_ASAP7_75t_R`` driving cell on every input,
 ``clk`` included. ``write_timing_model`` counts a driving cell on the clock
 port into every clocked arc, which then holds the driver twice once the chip
 drives ``clk``. A model written from run 06's layout with the driver left
-in place had every clocked arc shifted by 66 to 74 ps at SS. The make rule
-therefore writes a copy of ``constraints/func.sdc`` in which the driving
-cell covers ``[all_inputs -no_clocks]``, and the view script stops if the
-constraints as read still give ``clk`` a driving cell. The data inputs
-keep theirs.
+in place had every clocked arc shifted by 66 to 74 ps at SS. The model
+therefore reads a copy of the delivered ``func.sdc`` without the driving
+cell on ``clk``, and the view script stops if the constraints as read
+still give ``clk`` a driving cell. The data inputs keep theirs.
 
 ``write_timing_model`` does not apply the derates of the constraints. The
 SS model of run 06's layout came out the same with and without them, so
@@ -119,13 +119,17 @@ clock tree and routing, and chip timing must be signed off flat, with
 Constraints
 ~~~~~~~~~~~
 
-``func.sdc`` and ``shift.sdc`` are the block's constraints as its sign-off
-reads them, for its own timing in each mode. Both source
-``/opt/signoff/sdc.tcl``, their one external dependency, which is installed
-with the ``signoff`` command. It supplies ``at_mean_arrival``, which turns
-each port delay into one counted from the register clock pin nearest the
-mean clock arrival of the block's registers. A chip flow that reads these
-files needs that file at the same path.
+``func.sdc`` and ``shift.sdc`` hold the block's constraints in each mode as
+the timer resolved them on the final layout, one command for each port.
+They source no file. Each port delay counts from the clock pin of one
+register, named by ``-reference_pin``, and its arrival stands for the mean
+clock arrival of the block's registers (Port timing). The writing session
+loads the SS libraries and the layout's sign-off extraction at SS, sets
+the clock tree as built and reads ``constraints/``, which choose the
+register nearest the mean. ``make handoff`` then reads each file in a
+session of its own with only the delivered netlist and SPEF and the kit's
+libraries, reports the delays of a few ports, and stops if any delivered
+view sources a file or names an absolute path.
 
 Outline and pins
 ----------------

@@ -54,7 +54,8 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL).v: $(HANDOFF_RESULTS)/6_final.v
 $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_RESULTS)/6_final.odb \
 		$(HANDOFF_PARASITICS)/SS.spef constraints/%.sdc flow/handoff_constraints.tcl
 	$(HANDOFF_ORFS) run RUN_SCRIPT=flow/handoff_constraints.tcl RUN_LOG_NAME_STEM=constraints_$* CORNERS=slow \
-		HANDOFF_DATABASE=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_MODE_SDC=$(word 3,$^) HANDOFF_SDC=$@.partial
+		HANDOFF_DATABASE=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_MODE_SDC=$(word 3,$^) HANDOFF_SDC=$@.partial \
+		HANDOFF_LIBERTY=$(HANDOFF_LOGS)/liberty
 	mv $@.partial $@
 
 # abstract

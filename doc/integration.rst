@@ -9,10 +9,11 @@ the chip holds two instances of the block. The block has two revisions,
 base and final, built in one outline with the same pins, macro placement
 and power grid.
 
-The block is not signed off. Figures taken from a layout come from run 19,
-the base revision after its eco stage, whose sign-off leaves one hold miss
-of 0.48 ps at the FF corner, unless they name run 06 or run 19f, the final
-revision after its eco stage (Figures from runs 06, 19 and 19f).
+The base revision is signed off (run 20) and the final revision is not.
+Figures taken from a layout come from run 19, the base revision after its
+eco stage, unless they name run 06, run 19f, the final revision after its
+eco stage, or run 21, the base layout of the delivered views (Figures from
+runs 06, 19, 19f and 21).
 
 Revisions
 ---------
@@ -129,7 +130,12 @@ the clock tree as built and reads ``constraints/``, which choose the
 register nearest the mean. ``make handoff`` then reads each file in a
 session of its own with only the delivered netlist and SPEF and the kit's
 libraries, reports the delays of a few ports, and stops if any delivered
-view sources a file or names an absolute path.
+view sources a file or names an absolute path. In the base revision's
+views from run 21 both files name
+``u_input/take_column[2]$_SDFFE_PP0P_/CLK``, the register that sign-off
+chose at SS, whose clock arrives at 504.6 ps at SS on the delivered SPEF.
+Sign-off times each corner in a session of its own and chose other
+registers at TT and FF.
 
 Outline and pins
 ----------------
@@ -381,8 +387,8 @@ together (run 19, an estimate). The drop of each instance is held to the
 block's share alone, so the chip grid must meet its own share at the pins
 of both instances at once.
 
-Figures from runs 06, 19 and 19f
---------------------------------
+Figures from runs 06, 19, 19f and 21
+------------------------------------
 
 Run 19 took the base revision through its eco stage, and its sign-off
 passes every class but hold at the FF corner, missed by 0.48 ps on one
@@ -390,9 +396,10 @@ endpoint. Run 19f took the final revision through the same stage, and its
 sign-off passes every class but setup at the SS corner, missed by 1.3 ps
 on one input path. Both misses stand with their figures in the sign-off
 pending list. The views are built from the eco variants. ``make handoff``
-built the base revision's views from run 19's layout in 9 min 10 s and the
-final revision's from run 19f's in 9 min 1 s, each on four threads, and
-the clock tree paths of those models were not read.
+built the base revision's views from run 21's layout in 12 min 41 s on
+four threads (runs/21-handoff-constraints.rst). The final revision's
+views have not been built from a current layout. The clock tree paths of
+the models were not read.
 
 The power, the currents, the block's IR drop, the clock arrivals, the
 port-register spread and the chain lengths come from run 19, and from run

@@ -11,50 +11,53 @@ residual gradient. The final revision blends the two estimates by a
 gradient weight; its RTL is the base RTL with eco/final.patch applied, and
 it is built in the base revision's floorplan.
 
-![base revision, run 20, eco layout, cells by unit](runs/20-eco-signoff.png)
+![base revision, run 21, eco layout, cells by unit](runs/21-eco-layout.png)
 
 The base revision is **signed off**: `signoff run` on its eco layout gave
 SIGNOFF PASS with 28 classes passed (run 20, runs/20-release-restart.rst,
-commit `1707b9f`, recorded in runs/signoff.csv), and the own checks pass
-on that layout. That layout was built from an empty build folder:
+commit `1707b9f`), and the own checks pass on that layout. That layout was built from an empty build folder:
 synthesis to detailed route at commit `060dda6`, the eco stages at
-`eb541c2`, whose new last step swaps threshold-voltage flavours on the
+`eb541c2`, whose last step swaps threshold-voltage flavours on the
 endpoints that sign-off's extraction of the repaired layout finds short.
 Setup is +8.6 ps and hold +2.27 ps at their worst corners, and power is
-196.9 mW. The final revision is **not signed off**: its last sign-off is
-run 19f (runs/19-eco-margins.rst), which misses setup at SS by 1.3 ps on
-one input path, from an eco stage without the swap step, and it stands in
-signoff/pending. Release 1.0 is not made. The RTL of the base revision is
-frozen at commit `8db32d9`, and the die is fixed at 299.862 x 215.460 um
-(64,608 um2). The table below still gives runs 19 and 19f, except where
-the rows above name run 20.
+196.9 mW. Run 21 (runs/21-handoff-constraints.rst) built the base
+revision again from an empty build folder at commits `271a1e4` and
+`25d2e96`, with a route that differs from run 20's by one global-route
+track. Its sign-off at `25d2e96` also gave SIGNOFF PASS with 28 classes (setup
++7.4 ps, hold +5.56 ps, recorded in runs/signoff.csv), and the base
+revision's hand-off views come from that layout (commit `1e84f0c`). The
+final revision is **not signed off**: its last
+sign-off is run 19f (runs/19-eco-margins.rst), which misses setup at SS by
+1.3 ps on one input path, from an eco stage without the swap step, and it
+stands in signoff/pending. Release 1.0 is not made. The RTL of the base
+revision is frozen at commit `8db32d9`, and the die is fixed at 299.862 x
+215.460 um (64,608 um2).
 
 ## Targets and results
 
-Figures come from the sign-off of each revision's eco layout, run 19 for
-the base and run 19f for the final revision (runs/19-eco-margins.rst), and
-from the project's own checks on those layouts, unless the row names
-another run. Run 07 is runs/07-closure-pass.rst, run 09
-runs/09-release-run.rst, run 11 runs/11-base-route.rst and run 13f
-runs/13-eco-signoff.rst.
+Figures come from the sign-off of each revision's eco layout, run 21 for
+the base (runs/21-handoff-constraints.rst, SIGNOFF PASS with 28 classes)
+and run 19f for the final revision (runs/19-eco-margins.rst), and from the
+project's own checks on those layouts, unless the row names another run.
+Run 09 is runs/09-release-run.rst and run 13f runs/13-eco-signoff.rst.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
 | throughput | 1 pixel per cycle | 1000 pixels per 1000 cycles (testbench `workload`) | the same |
 | frame gap | stated as a function of W | 12W + 95, 3,167 cycles at W = 256 | the same |
-| setup, SS 0.63 V 100 C with OCV | 889 ps | +8.5 ps at SS, +168.5 ps at TT, +236.3 ps at FF, +7.48 ns in shift | **-1.3 ps at SS (1 endpoint)**, +160.7 ps at TT, +230.5 ps at FF, +7.47 ns in shift |
-| hold, SS and FF | met | +12.3 ps at SS, +10.5 ps at TT, **-0.48 ps at FF (1 endpoint)**, both modes | +12.0 ps at SS, +10.7 ps at TT, +7.9 ps at FF, both modes |
-| port-register skew | within 44.45 ps of the mean | 0 of 310 over, worst 33.6 ps at SS | 0 of 335 over, worst 34.7 ps at FF |
-| clock-pin slew | 60 ps at TT | worst 46.4 ps | worst 40.5 ps |
-| max slew | Liberty's 320 ps | 0 pins over (worst 306.3 ps at SS) | 0 pins over (worst 311.1 ps at FF) |
-| max capacitance | Liberty's limit | 0 pins over (worst 19.3 of 23.0 fF) | 0 pins over (worst 14.3 of 23.0 fF) |
-| cells | about 46,000 and 50,000 placed | 152,951 as placed, macros included, fill and taps not (size corrected in the specification) | 159,694 |
+| setup, SS 0.63 V 100 C with OCV | 889 ps | +7.4 ps at SS, +168.9 ps at TT, +236.4 ps at FF, +7.48 ns in shift | **-1.3 ps at SS (1 endpoint)**, +160.7 ps at TT, +230.5 ps at FF, +7.47 ns in shift |
+| hold, SS and FF | met | +10.9 ps at SS, +10.2 ps at TT, +5.56 ps at FF, both modes | +12.0 ps at SS, +10.7 ps at TT, +7.9 ps at FF, both modes |
+| port-register skew | within 44.45 ps of the mean | 0 of 310 over, worst 34.3 ps at SS | 0 of 335 over, worst 34.7 ps at FF |
+| clock-pin slew | 60 ps at TT | worst 43.1 ps | worst 40.5 ps |
+| max slew | Liberty's 320 ps | 0 pins over (worst 299.7 ps at SS) | 0 pins over (worst 311.1 ps at FF) |
+| max capacitance | Liberty's limit | 0 pins over (worst 19.2 of 23.0 fF) | 0 pins over (worst 14.3 of 23.0 fF) |
+| cells | about 46,000 and 50,000 placed | 152,959 as placed, macros included, fill and taps not (size corrected in the specification) | 159,694 |
 | outline | 1.4:1 at 51% utilization, frozen for the final revision | core 295.542 x 211.140 um, 1.3997:1, 51.32% of the synthesized netlist, 56.80% as placed | the same outline, ports, pins and top grid layers (frozen: 0 changes), 52.62% of the synthesized netlist, 58.48% as placed |
-| global route | no overflow | 0 overflow, 14.86% of tracks (run 07) | 0 overflow, 15.53% (run 09) |
-| detailed route | no violation | 0 violations; 3 h 35 min on 14 threads, peak 30.3 GB (run 11); eco route 23 min 45 s, peak 27.6 GB | 0 violations; 3 h 51 min, peak 28.3 GB (run 13f); eco route 24 min 53 s, peak 28.0 GB |
-| SLVT share | at most 32% of cells | 21.3% of 152,951 cells | 21.5% of 159,694 cells |
-| IR drop | within 3% per rail | 0.96% VDD (6.73 mV), 0.90% VSS (6.30 mV), static | 0.80% VDD (5.58 mV), 0.76% VSS (5.33 mV) |
-| power | | 196.9 mW on the workload at TT, 63.3 mW of it in the macros | 197.5 mW, 63.3 mW in the macros |
+| global route | no overflow | 0 overflow, 14.97% of tracks | 0 overflow, 15.53% (run 09) |
+| detailed route | no violation | 0 violations; 1 h 55 min on 14 threads, peak 30.7 GB; eco route 11 min 6 s, peak 27.3 GB | 0 violations; 3 h 51 min, peak 28.3 GB (run 13f); eco route 24 min 53 s, peak 28.0 GB |
+| SLVT share | at most 32% of cells | 21.3% of 152,959 cells | 21.5% of 159,694 cells |
+| IR drop | within 3% per rail | 0.96% VDD (6.75 mV), 0.91% VSS (6.34 mV), static | 0.80% VDD (5.58 mV), 0.76% VSS (5.33 mV) |
+| power | | 196.9 mW on the workload at TT (63.3 mW of it in the macros in run 19) | 197.5 mW, 63.3 mW in the macros |
 | DRC and LVS | clean | 0 violations, LVS 7 of 7; the deck ran on 132 of 660 windows, and the SRAMs are black boxes | 0 violations, LVS 7 of 7 |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | pins and macros of both revisions | identical | outline, 112 ports with 165 shapes and 20 macros match (`make compare-layouts` on the layouts of runs 19 and 19f, runs/19-layouts.rpt) | |
@@ -88,35 +91,30 @@ and utilization targets, the four-state reset run, the scan shift through
 every chain, the clock report, the layout comparison) pass on both
 revisions' eco layouts, and each fails on a broken input.
 
-Open, with figures from runs 19 and 19f (runs/19-eco-margins.rst):
+Open:
 
 - Sign-off of the final revision. Run 19f passes every class but setup at
   SS, missed by 1.3 ps on `s_axis_tdata[14]` to
   `u_input/parse_state[0]`, an input path with hold buffers that the
-  repair read at +10.95 ps. The frozen ports, pins, outline and top
-  layers pass.
-- Both misses come from the placement estimate of nets that the eco
-  repair changes, which differs from the extraction after the route by
-  more than the 10 ps margins. The eco stage now ends with a second step
-  (`flow/eco_swap.tcl`, commit `5e2c494`): sign-off's extraction of
-  the repaired layout, then threshold-voltage swaps on every endpoint left
-  under 2 ps, which keep the layout and its wires, so nothing is routed
-  again. It has been run only on a synthesized netlist without wires, to
-  exercise its swaps; it has not yet run on a routed layout.
-- Release 1.0. The build folder of the earlier release run was lost with
-  the machine, so a new release run (`make -j2 signoff RECORD=--record`
-  from a clean checkout with an empty build folder) started at commit
-  `060dda6` and will take the new eco step when it reaches the eco
-  stages. Synthesis to global route of both revisions and the base
-  revision's detailed route take about six hours, the eco stages and the
-  final revision's route about seven more, so the run spans several
-  sessions through the build cache.
-- Hand-off views: `make handoff` built both revisions' views from the
-  layouts of runs 19 and 19f, which are not signed off.
-- Detailed routing of one revision takes about 4 h on 14 threads, and the
-  eco stage 93 to 103 min, of which the eco route is 24 to 25 min and the
-  first attempt of it stops on a pin without an access point (DRT-1231)
-  in every run so far.
+  repair read at +10.95 ps on the placement estimate of the nets it
+  changes. The eco stage has since gained its swap step
+  (`flow/eco_swap.tcl`), which mended the same kind of miss in the base
+  revision in runs 20 and 21, but the final revision has not been routed
+  again to run it.
+- Release 1.0: one `make -j2 signoff RECORD=--record` of both revisions
+  from a clean checkout has not run to its end. On this machine the base
+  revision takes about 4 h to its eco layout and the final revision's
+  route and eco stages about 3 h more, after the base revision's, since
+  the routes take turns.
+- Hand-off views: `make handoff` built the base revision's views from
+  run 21's eco layout at commit `1e84f0c`. The final revision's views
+  have not been built with the current hand-off rules, since its layout
+  was lost with the earlier build folder and its route has not run again.
+- Detailed routing of one revision takes 1.5 to 2 h on 14 threads on this
+  machine. The eco route stops on a pin without an access point
+  (DRT-1231) and is restarted with the nets near it stripped, at most
+  three times: run 20 needed two attempts and run 21 all three, at pins
+  that differ from run to run.
 - CI time: 2,028 s on a fresh clone at commit `e8aca0b` and 1,997 s at the
   last landing, against an aim of 20 minutes; the flow lane (synthesis to
   global placement) takes most of it.

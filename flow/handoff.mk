@@ -52,7 +52,7 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL).v: $(HANDOFF_RESULTS)/6_final.v
 # sign-off's extraction at SS. that extraction was made before the eco
 # stage's threshold-voltage swaps, which keep every wire and pin.
 $(addprefix $(HANDOFF_DIR)/,func.sdc shift.sdc): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_RESULTS)/6_final.odb \
-		$(HANDOFF_PARASITICS)/SS.spef constraints/%.sdc flow/handoff_constraints.tcl
+		$(HANDOFF_PARASITICS)/SS.spef constraints/%.sdc flow/handoff_constraints.tcl flow/handoff_liberty.tcl
 	$(HANDOFF_ORFS) run RUN_SCRIPT=flow/handoff_constraints.tcl RUN_LOG_NAME_STEM=constraints_$* CORNERS=slow \
 		HANDOFF_DATABASE=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_MODE_SDC=$(word 3,$^) HANDOFF_SDC=$@.partial \
 		HANDOFF_LIBERTY=$(HANDOFF_LOGS)/liberty
@@ -90,11 +90,12 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL)_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_D
 	mv $@.partial $@
 
 # the delivered netlist, parasitics and constraints of each mode read in a
-# session of their own, with a few port delays reported
+# session of their own, with a few port delays reported; it fails on a port
+# without a timed path
 HANDOFF_READ_INPUTS  = s_axis_tvalid m_axis_tready scan_in[0]
 HANDOFF_READ_OUTPUTS = m_axis_tvalid s_axis_tready scan_out[0]
-$(HANDOFF_LOGS)/read_%.done: $(HANDOFF_VIEWS) flow/handoff_read.tcl
+$(HANDOFF_LOGS)/read_%.done: $(HANDOFF_VIEWS) flow/handoff_read.tcl flow/handoff_liberty.tcl
 	$(HANDOFF_ORFS) run RUN_SCRIPT=flow/handoff_read.tcl RUN_LOG_NAME_STEM=read_$* CORNERS=slow \
-		HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* \
+		HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* HANDOFF_LIBERTY=$(HANDOFF_LOGS)/liberty \
 		HANDOFF_READ_INPUTS='$(HANDOFF_READ_INPUTS)' HANDOFF_READ_OUTPUTS='$(HANDOFF_READ_OUTPUTS)'
 	touch $@

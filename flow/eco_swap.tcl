@@ -1,7 +1,8 @@
 # the eco repair times the nets that it changes on the placement estimate,
 # which was off by up to 12 ps on single paths (runs 19 and 19f). the
-# endpoints that its route leaves short are mended here by threshold-voltage
-# swaps, timed on sign-off's extraction of the repaired layout. a swap keeps
+# endpoints that its route leaves short, and the pins that it leaves over
+# their slew limit (run 22), are mended here by threshold-voltage swaps,
+# timed on sign-off's extraction of the repaired layout. a swap keeps
 # the cell's layout and pins, so the extracted wires stay valid and nothing
 # is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -107,21 +108,34 @@ proc endpoint_slack {endpoint delay_type} {
     return [slack_value [get_property $endpoint $property]]
 }
 
-# swaps one cell a flavour faster (setup) or slower (hold) and keeps the
-# swap only where the endpoint gains, no pin of the cell falls under the
+# what a swap must raise: an endpoint's slack, or for "slew" the worst slew
+# slack on the net of the pin named, as the timer's check reports it
+proc measure {endpoint delay_type} {
+    if {$delay_type ne "slew"} { return [endpoint_slack $endpoint $delay_type] }
+    sta::redirect_string_begin
+    report_check_types -max_slew -net [get_full_name [get_nets -of_objects $endpoint]]
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $text -> slack]} {
+        error "eco: no slew check read for [get_full_name $endpoint]: $text"
+    }
+    return $slack
+}
+
+# swaps one cell a flavour faster (setup, slew) or slower (hold) and keeps
+# the swap only where the measure gains, no pin of the cell falls under the
 # kept margins and no slew or capacitance limit is broken
 set swaps 0
 proc try_swap {cell inst endpoint delay_type} {
     global setup_keep hold_keep swaps limit_counts
-    set step [expr {$delay_type eq "max" ? 1 : -1}]
+    set step [expr {$delay_type eq "min" ? -1 : 1}]
     set master [neighbour_master $inst $step]
     if {$master eq "NULL"} { return 0 }
     set old_master [$inst getMaster]
-    set before [endpoint_slack $endpoint $delay_type]
+    set before [measure $endpoint $delay_type]
     lassign [cell_slacks $cell] setup_before hold_before
 
     $inst swapMaster $master
-    set after [endpoint_slack $endpoint $delay_type]
+    set after [measure $endpoint $delay_type]
     lassign [cell_slacks $cell] setup_after hold_after
     set setup_floor [expr {min($setup_before, $setup_keep)}]
     set hold_floor [expr {min($hold_before, $hold_keep)}]
@@ -138,8 +152,9 @@ proc try_swap {cell inst endpoint delay_type} {
         return 0
     }
     set limit_counts $limits
-    utl::report [format "eco: %s %s to %s for %s (%+.2f to %+.2f ps)" \
-        [$inst getName] [$old_master getName] [$master getName] [get_full_name $endpoint] $before $after]
+    utl::report [format "eco: %s %s to %s for %s (%+.2f to %+.2f ps%s)" \
+        [$inst getName] [$old_master getName] [$master getName] [get_full_name $endpoint] $before $after \
+        [expr {$delay_type eq "slew" ? " of slew slack" : ""}]]
     incr swaps
     return 1
 }
@@ -166,15 +181,53 @@ proc mend {delay_type target} {
     return $mended
 }
 
+# the pins over their slew limit at any loaded corner, as the timer's check
+# lists them. a line of that list that names no pin stops the stage.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -max_count 100000
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> name]} {
+            error "eco: slew report line not understood: $line"
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { set pin [get_pins -quiet [string map {"\[" "\\\[" "\]" "\\\]"} $name]] }
+        if {[llength $pin] != 1} { error "eco: slew report names $name, which is not one pin" }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# the driver of each net with a pin over its slew limit is swapped a
+# flavour faster, as far as that raises the net's slew slack
+proc mend_slew {} {
+    set pins [slew_violators]
+    foreach pin $pins {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            set inst [sta::sta_to_db_inst $cell]
+            if {[$inst isBlock]} continue
+            while {[try_swap $cell $inst $pin slew]} {}
+        }
+    }
+    return [llength $pins]
+}
+
 # a swapped cell's nets may be timed without their extracted parasitics
 # once the cell changes, so every round ends by reading the parasitics again
 for {set round 1} {$round <= 3} {incr round} {
     set limit_counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    set count [expr {[mend max $setup_target] + [mend min $hold_target]}]
-    utl::report "eco: round $round, $count endpoints under target, $swaps swaps in all"
+    set count [expr {[mend_slew] + [mend max $setup_target] + [mend min $hold_target]}]
+    utl::report "eco: round $round, $count endpoints and pins under target, $swaps swaps in all"
     if {$count == 0} break
     read_parasitics
     eco_report "round $round"
+}
+foreach pin [slew_violators] {
+    utl::report "eco: [get_full_name $pin] left over its slew limit"
 }
 eco_report "swapped"
 

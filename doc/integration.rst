@@ -9,11 +9,12 @@ the chip holds two instances of the block. The block has two revisions,
 base and final, built in one outline with the same pins, macro placement
 and power grid.
 
-The base revision is signed off (run 20) and the final revision is not.
-Figures taken from a layout come from run 19, the base revision after its
-eco stage, unless they name run 06, run 19f, the final revision after its
-eco stage, or run 21, the base layout of the delivered views (Figures from
-runs 06, 19, 19f and 21).
+Both revisions are signed off: the base revision on run 21's eco layout
+and the final revision on run 22's, which are the layouts of the delivered
+views. Other figures taken from a layout come from run 19, the base
+revision after an earlier eco stage, unless they name run 06 or run 19f,
+the final revision after an earlier eco stage (Figures from runs 06, 19,
+19f, 21 and 22).
 
 Revisions
 ---------
@@ -129,13 +130,43 @@ loads the SS libraries and the layout's sign-off extraction at SS, sets
 the clock tree as built and reads ``constraints/``, which choose the
 register nearest the mean. ``make handoff`` then reads each file in a
 session of its own with only the delivered netlist and SPEF and the kit's
-libraries, reports the delays of a few ports, and stops if any delivered
-view sources a file or names an absolute path. In the base revision's
-views from run 21 both files name
-``u_input/take_column[2]$_SDFFE_PP0P_/CLK``, the register that sign-off
-chose at SS, whose clock arrives at 504.6 ps at SS on the delivered SPEF.
-Sign-off times each corner in a session of its own and chose other
+libraries, reports the delays of a few ports and stops on a port without a
+timed path, and stops if any delivered view sources a file or names an
+absolute path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - layout
+     - reference pin in ``func.sdc`` and ``shift.sdc``
+     - its clock arrival at SS on the delivered SPEF
+   * - base
+     - run 21
+     - ``u_input/take_column[2]$_SDFFE_PP0P_/CLK``
+     - 504.6 ps
+   * - final
+     - run 22
+     - ``u_gf_h/cov_13[1]$_DFFE_PP_/CLK``
+     - 471.7 ps
+
+In each revision this is the register that sign-off chose at SS on that
+layout. Sign-off times each corner in a session of its own and chose other
 registers at TT and FF.
+
+The kit's clock gate views carry the condition ``(ENA) + (!ENA * SE)`` on
+the gate's falling arc, and with ``ENA`` or ``SE`` held at 1 OpenSTA then
+passes no rising edge through the gate. The ``shift`` mode holds ``SE`` of
+every gate at 1, so a chip session that reads those views as they are
+leaves every register behind a clock gate without a clock in that mode,
+and with it the final revision's reference register: its ``shift.sdc``
+then gives no delay at any port (no timed path at the six ports that
+``make handoff`` reports). Both the writing and the reading sessions
+therefore read copies of the gate views, made at run time, with that
+condition taken off the falling arc (``flow/handoff_liberty.tcl``), as
+sign-off's timer does; a chip session that times the ``shift`` mode needs
+the same. In the ``func`` mode ``SE`` is held low, and the condition
+leaves the arc in place.
 
 Outline and pins
 ----------------
@@ -387,19 +418,19 @@ together (run 19, an estimate). The drop of each instance is held to the
 block's share alone, so the chip grid must meet its own share at the pins
 of both instances at once.
 
-Figures from runs 06, 19, 19f and 21
-------------------------------------
+Figures from runs 06, 19, 19f, 21 and 22
+----------------------------------------
 
 Run 19 took the base revision through its eco stage, and its sign-off
 passes every class but hold at the FF corner, missed by 0.48 ps on one
 endpoint. Run 19f took the final revision through the same stage, and its
 sign-off passes every class but setup at the SS corner, missed by 1.3 ps
-on one input path. Both misses stand with their figures in the sign-off
-pending list. The views are built from the eco variants. ``make handoff``
-built the base revision's views from run 21's layout in 12 min 41 s on
-four threads (runs/21-handoff-constraints.rst). The final revision's
-views have not been built from a current layout. The clock tree paths of
-the models were not read.
+on one input path. Runs 21 and 22 replaced both layouts, and both pass
+every class of sign-off. The views are built from the eco variants. At commit ``e1a255f``
+``make handoff`` built the final revision's views from run 22's layout in
+8 min 31 s and the base revision's from run 21's in 7 min 29 s, on four
+threads (runs/22-final-signoff.rst). The clock tree paths of the models
+were not read.
 
 The power, the currents, the block's IR drop, the clock arrivals, the
 port-register spread and the chain lengths come from run 19, and from run

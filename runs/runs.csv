@@ -27,3 +27,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,core_um,utilization_pc
 19f,c653f49,eco GDS and sign-off,-1.3,-1.3,7.9,0,0,159694,295.542x211.140,58.48,final revision eco stage with setup margin 10 ps and delay cells at scan inputs left in violation (1 on the swapped link): 1125 hold buffers; route attempt 2 clean (24 min 53 s; peak 28.0 GB); stage 103 min; sign-off 28 classes pass (frozen 0 changes); open setup at SS (1 input path; estimate of changed nets)
 20,eb541c2,eco GDS and sign-off,8.6,0,2.27,0,0,152942,295.542x211.140,56.8,base rebuilt from an empty build folder: route 1 h 32 min on 14 threads (0 violations; peak 30.3 GB); eco-repair 39 min (route attempt 2 clean in 10 min 29 s; peak 27.3 GB); five threshold-voltage swaps on sign-off's extraction (hold -1.36 to +2.27 ps); SIGNOFF PASS with 28 classes (recorded at 1707b9f); own checks pass
 21,25d2e96,eco GDS and sign-off,7.4,0,5.56,0,0,152959,295.542x211.140,56.8,base rebuilt from an empty build folder: route 1 h 54 min on 14 threads (0 violations; peak 30.7 GB); eco route attempt 3 clean in 11 min 6 s (DRT-1231 twice; peak 27.3 GB); three threshold-voltage swaps (hold -1.71 to +5.56 ps); SIGNOFF PASS with 28 classes (recorded); own checks pass; hand-off views built at 1e84f0c with constraints written by the timer
+22,e1a255f,eco GDS and sign-off,13.1,0,8.49,0,0,159716,295.542x211.140,58.48,final revision routed (1 h 37 min on 14 threads; 0 violations; peak 31.4 GB); eco route attempt 2 clean (DRT-1231 once; peak 28.6 GB); swap step with slew repair: driver of clone14551/A R to L to SL (322.0 to 319.85 ps at FF) and one hold buffer to LVT (setup -0.03 to +13.06 ps); SIGNOFF PASS with 29 classes (recorded); own checks pass; layouts match run 21; hand-off views of both revisions built
